@@ -1,0 +1,360 @@
+Cryolite-FCU specification
+==========================
+
+Cryolite-FCU is the flow-control and congestion broadcast unit of a 128-link
+fabric element. Four congestion tiles average the queue depths of 32 output
+links at 8 priorities each, turn the averages into 3-bit congestion levels and
+report the levels that change. The top packs those reports into 128-bit
+broadcast control cells for the transmit MACs. The link-selection partition
+keeps a 4-bit weight for each of 1,024 destinations and 16 link bundles,
+rewrites the weights from received flow-control cells, and answers one
+weighted lookup per cycle. A configuration ring on its own clock passes
+through all six instances.
+
+The design is built in ASAP7 with OpenROAD-flow-scripts and runs at 1.0 GHz
+at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and in the
+registers is given in the interface document; this document gives the
+structure, the timing plan and the reasons for the main numbers.
+
+Levels
+------
+
+============== ================= =========================== ========= =========== ===========
+Level          Instances         Macros                      Routing   Utilization Planned size
+============== ================= =========================== ========= =========== ===========
+fcu_tile       u_tile0..u_tile3  4 x fakeram7_64x28 (64x28)  M1 to M5  54%         21,000 cells
+fcu_link_select u_link_select    4 x fakeram_256x64 (256x64) M1 to M6  52%         19,000 cells
+fcu_top        top               none of its own             M1 to M7  n/a         10,000 cells
+============== ================= =========================== ========= =========== ===========
+
+M8 and M9 carry power only. The tiles are one hardened layout used four
+times, so everything that differs between them (the ring node id) comes in
+on a pin.
+
+The tile has one size parameter, ``LANES``, the number of averaging lanes.
+It accepts 2 and 4, with a default of 4, and the top uses the default. At
+``LANES`` = 3 one lane would own two banks and the refresh period would be
+256 cycles, not 171, so 3 is rejected at elaboration.
+
+Clocks and modes
+----------------
+
+============ ========= ============ ==========================================
+Clock        Port      Period       Use
+============ ========= ============ ==========================================
+``clk``      clk       1.0 ns       Core logic and SRAMs (func)
+``clk``      clk       10 ns        Scan shift (shift), every flop
+``ring_clk`` ring_clk  5.0 ns       Configuration ring (func), asynchronous
+============ ========= ============ ==========================================
+
+In ``shift`` (``test_mode`` = 1, ``scan_en`` = 1) the top's clock mux
+fcu_clock_mux drives the ring clock net from ``clk``, so every flop shifts
+from the ``clk`` port. Each partition's ``ring_clk`` pin then carries the
+test clock and is timed as ``ring_clk`` at 10 ns. Uncertainty is 30 ps for
+setup and 10 ps for hold in every mode. Timing uses 5% OCV on cells and nets,
+and 10% on the SRAMs, whose Liberty is typical only. Every figure that rests
+on the SRAM views is therefore an estimate.
+
+The only paths between ``clk`` and ``ring_clk`` are the ring nodes'
+request and acknowledge synchronizers, the synchronized core-ready flag, and
+the held address, data and status registers that the handshake qualifies.
+They are bounded by a maximum delay of 1 ns without clock latency, and have no
+hold check.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous at the ports and pass through a two-flop synchronizer in every
+instance. All other flops reset synchronously, because the ASAP7 scan flops
+have no asynchronous reset. In test mode the synchronizer is bypassed so that
+scan capture controls the reset directly.
+
+A core reset alone clears every core pipeline, station, queue and
+configuration register and restarts the SRAM initialization. The ring keeps
+running. A ring node answers a packet for its own instance with status error
+until the core is ready again, and a core reset during a handshake clears the
+acknowledge side, so the ring side completes the packet with an error once it
+sees the synchronized core-ready flag low.
+
+A ring reset alone clears the ring pipeline and every node. A packet in
+flight is lost and the master must send it again. The core keeps its
+configuration, and a core access in progress completes with its acknowledge
+discarded. ``ring_in_ready`` stays low for 8 ring cycles after the top node's
+synchronizer releases, so no node is still in reset when the first header
+arrives.
+
+Minimum lengths, with the other clock running:
+
+- ``rst_n``, 32 ``clk`` cycles. The core synchronizer needs two edges to
+  assert and one more for the synchronous clear to act. The ring side must
+  then see core-ready fall before the core can take a new request: its
+  synchronizer needs up to three ring cycles, 15 ns or 15 core cycles. That
+  makes 18 cycles, and the 32-cycle minimum leaves margin for a slow ring
+  clock edge and a request that was raised just before the reset.
+- ``ring_rst_n``, 8 ``ring_clk`` cycles. Two edges assert the synchronizer
+  and one clears the ring flops. The core side must see a request that the
+  reset dropped fall through its own two-flop synchronizer (under one ring
+  cycle), and every node must be in reset at the same time although the six
+  synchronizers can release one cycle apart. Eight cycles covers these with
+  margin.
+
+Congestion tile
+---------------
+
+The tile receives depth beats of four samples, one per SRAM bank, at most one
+beat every two cycles, and keeps a 28-bit state word per queue in four
+fakeram7_64x28 (bank = queue[7:6], word = queue[5:0]). Each lane owns one bank
+and performs a read-modify-write every two cycles on its single-port RAM,
+reading on even cycles and writing on odd ones.
+
+Throughput. A tile serves 256 queues. Each beat carries four samples, so 64
+beats refresh every queue. With four lanes a beat is taken every two cycles,
+so the refresh period is 128 cycles. With two lanes each lane serves two
+banks and needs four cycles a beat, which gives 256 cycles, or 512 / LANES.
+
+Lane pipeline. A lane reads the word, computes the new average, computes the
+level with hysteresis and the parity, and writes the word back. A sample
+whose word is still in the lane takes the newest value by bypass, so the
+result always equals processing the samples one at a time in arrival order.
+Both feedback loops (the average and the stored level and flag) close within
+the two-cycle cadence.
+
+Averaging. The average is a 20-bit unsigned value with 4 fraction bits, and
+follows avg += ((depth << 4) - avg) >>> k exactly. At large k a rising
+average stops short of a steady depth, because the step truncates to zero
+once the difference is below 2^k. The shortfall is below 2^(k-4) depth units
+(8 units at k = 7), so k is limited to 0 to 7 and thresholds must be set at
+least that far below the depths they are meant to catch. This is a property
+of the required formula and is listed as a known weakness.
+
+Initialization. After a core reset each lane writes all 64 words of its bank
+as *unreported*, with average 0, level 0 and every parity bit inverted,
+before ``depth_ready`` rises. The first sample of every queue then reports
+its level, so receivers never keep a level from before the reset. Thresholds
+reset to all ones, so every queue reports level 0 until the ring configures
+the tile.
+
+Link-selection partition
+------------------------
+
+Weights sit in four fakeram_256x64, bank dest[1:0] and word dest[9:2], bundle
+b in bits [4b+3:4b]. A received cell carries the levels of one bundle for 8
+destinations 8g to 8g+7, so each bank receives two field updates per cell,
+at words 2g and 2g+1.
+
+Each bank has its own update lane with an 8-entry queue, a 64-bit read
+register, and a merge that inserts the 4-bit weight into the word read. The
+SRAM has no write mask, so every field update is a read and a write. The
+merge compares the word address with the lane's writes still pending and
+takes the newest data, all in one cycle, so the lane never writes back a
+stale copy. The compare includes the write made at the edge that opens the
+merge cycle.
+
+Note that with the port priority below the compare finds no match in
+operation. A lane issues a read only when it has no write pending, and its
+consecutive entries alternate between words 2g and 2g+1, so at most two
+entries of different words are in flight. The compare is kept so that the
+merge stays correct for any entry order, and its unreachable arm is excluded
+from coverage for that reason.
+
+Each lane counts the consecutive edges it has lost to lookups. A lookup
+accepted at the top after ``lookup_ready`` was registered at edge e reads at
+e + 3, so a lane that has lost 13 edges in a row lowers ``lookup_ready`` at the
+next edge and gets the port by its 17th edge, 16 edges of waiting. The bank
+of the next lookup is not known when ``lookup_ready`` is registered, so a
+claim blocks one lookup slot on every bank.
+
+Bank port arbitration. Each cycle each bank port serves a lookup read first,
+then the lane's oldest pending write, then its next read. An update operation
+that has waited 16 cycles claims its port, and ``lookup_ready`` is low in the
+cycle whose lookup would reach that port. A bank needs 4 of every 8 port
+cycles for the two field updates of a cell, so lookups and updates are both
+sustained at one per cycle while no bank receives more than half the lookups
+of an 8-cycle window. A lookup stream held on one bank shares that bank's
+port with the lane, and ``lookup_ready`` then falls in up to half the cycles.
+
+Level write latency, uncontended. A cell accepted at the top port at edge n
+is written by edge n + 5:
+
+====== ========================================================
+Edge   Event
+====== ========================================================
+n      cell accepted at the top port into the receive station
+n + 1  link-select input skid register
+n + 2  first read of each bank (levels mapped to weights before)
+n + 3  second read of each bank, first read data registered
+n + 4  first write of each bank (merge in the cycle before)
+n + 5  second write of each bank, all 8 levels written
+====== ========================================================
+
+The requirement is 10 cycles, so five cycles remain for a second top station
+if the layout needs one. The bench measures the figure through lookups.
+
+Lookups. A lookup accepted at the top port at edge n is registered by the
+top's request station, reaches the partition's pin register at n + 1, reads
+its bank at n + 2 and leaves the partition's result register at n + 7, and
+the top's result station at n + 8. The read goes through a four-bank select
+into one register, then 16 prefix sums give a total, and the threshold
+(r x total) >> 8 picks the first bundle whose prefix sum exceeds it. Because
+the top has already accepted the lookup, the partition serves every valid at
+its pin, whatever its own ``lookup_ready`` shows, and counts reserved port
+slots from acceptance at the top port.
+
+Refill. The REFILL command lowers both readies, waits until accepted
+lookups, the skid buffer, the update queues, the read registers and the
+pending writes are empty, then writes every word with the current level-0
+weight. Without the drain a lane's pending merged word would overwrite the
+refilled word with old weights.
+
+Top
+---
+
+The top holds a two-entry station at each tile's level output, at the receive
+input and at the broadcast output, and plain registers for the lookup
+request and result, since lookups have a fixed latency. Every top ready
+includes the registered ready of the partition behind it, so the top never
+accepts a transfer that a partition in reset or initialization could not
+take.
+
+The packer takes up to two tile beats a cycle, round-robin over the tiles,
+and builds one 128-bit cell with the first beat in slots 0 to 3 and the
+second in slots 4 to 7. Four tiles at one beat every two cycles give at most
+two beats a cycle, so one cell a cycle keeps up with the tiles at full rate.
+
+Configuration ring
+------------------
+
+The ring runs through the top node, u_tile0 to u_tile3 and u_link_select,
+and back through a register in the top. Every hop is registered. One packet
+is outstanding at a time, so the ring needs no flow control beyond
+``ring_in_ready``. The addressed node holds the packet while a four-phase
+handshake carries the access to its core domain, then forwards it with status
+and read data. A Murphi model checks the protocol (section Verification).
+
+Floorplan
+---------
+
+First estimates, to be resized from the first synthesis to the planned
+utilization:
+
+- fcu_tile is about 55 x 110 um. Depth pins are on the north edge, and the
+  level, ring, clock, reset, scan and node id pins on the south edge. The four
+  RAMs stand in a column along the east edge at mid height, unflipped, so
+  that their pins on the left edge face west into the lanes.
+- fcu_link_select is about 110 x 95 um. The RAMs stand two high along the
+  west edge, mirrored so their pins face east, and two high along the east
+  edge, unflipped. Each bank's lane sits beside its RAM's pins, and the lookup
+  select and weighted pick run up the centre. All signal pins are on the
+  south edge.
+- fcu_top is about 260 x 225 um. The tiles stand in a row along the north edge
+  8 um apart, u_tile0 at the west. u_link_select stands at south centre, 8 um
+  below the tiles. No channel between partitions is wider than 10 um.
+- The process monitor keep-out is 38 x 38 um (30 um plus a 4 um halo) at
+  about x 15 to 53 and y 25 to 63. It has a placement blockage and routing
+  blockages on M1 to M6, so only M7 and above cross it.
+
+Clock plan
+----------
+
+Each partition builds its own tree with the SRAM clock pins on the register
+tree, aiming at about 150 ps of insertion at SS and 30 ps of skew. Tile clock
+nets use M4 and M5, link-select clock nets M5 and M6, and the top's M6 and
+M7. The top tree starts at the ``clk`` pin at south centre, and each branch
+is built to the arrival target minus its partition's insertion. The target
+arrival is about 450 ps at SS against the limit of 595 ps. u_tile0's branch
+bends around the keep-out, and the short branches (u_link_select and the
+south stations) get delay added to match.
+
+The 100 ps skew budget across the hierarchy is split as 30 ps within the
+partitions, 30 ps between branches and 40 ps between corners. Port
+registers and SRAM clock pins count. Each station that faces a partition hangs
+on that partition's top branch, so the shared path cancels in hold at the
+boundary.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered at its pin, so a partition input sees a
+top register's clock-to-output and wire, offset by the arrival difference
+between the two branches. With 70 ps of branch and corner spread and 5% OCV
+the minimum input and output delays are about -100 ps, and each partition
+closes hold on its own pins. The tile's depth inputs see the top's 450 ps,
+the top's port buffer and the spread, about 570 ps at most. A script checks
+each partition's set of budgets against every placed context in the flat
+timing.
+
+Power plan
+----------
+
+Partitions use M1 and M2 rails with straps up to their top layer, and their
+supply pins are on that layer: vertical M5 for fcu_tile, horizontal M6 for
+fcu_link_select. Straps cross every RAM to reach its M4 supply pins. The top
+has an M8 and M9 mesh over the die and vertical M7 straps; M7 crosses
+u_link_select's M6 pins directly, and over each tile a grid of horizontal M6
+straps crosses the tile's M5 pins and joins M7.
+
+The static drop limit of 3% is shared as 2.5% for the top and 0.5% for each
+partition, because the drops of the two levels add. The top is fed at the
+chip's bumps, a 50 um array for each rail on M9, each bump modelled as its
+16 um pad footprint on the straps. A 50 um bump array fed at one point a bump
+drops 2.7% at 1.6 W/mm2, and u_link_select's RAMs alone come to about
+1.5 W/mm2, so a 2.0% share for the top would be used up before any logic.
+Each 64x28 RAM is taken at 1.5 mW and each 256x64 RAM at 4 mW, so every drop
+figure is an estimate.
+
+Scan
+----
+
+Every flop is a scan flop, in chains of at most 300 flops, each within one
+instance and one clock domain. No chain ends on a synchronizer's first stage.
+Each instance brings its chains to its own ``scan_in`` and ``scan_out``
+bits, the highest bit being its ring-domain chain, and the top wires every
+chain to a top port bit. Clock gates are ICGs behind the fcu_clock_gate
+wrapper, with the test enable on ``scan_en``.
+
+In scan capture (``test_mode`` = 1, ``scan_en`` = 0) one ``clk`` pulse
+clocks both the core and the ring flops, so the handshake paths between them
+become paths of one clock. They need a hold check in that state and an
+arrival target for the ring tree in test mode. This is planned with the
+clock tree work and is open until then.
+
+Verification
+------------
+
+- A Python reference model (model/fcu_model.py) implements the tiles, the
+  link-selection partition, the packer and the ring registers. The benches
+  check against it.
+- Two Murphi models check the ring packets across core and ring resets, and
+  one bank's update lane cycle by cycle with its queue, lookup priority,
+  aging claim and forwarding.
+- The top testbench is self-checking against the model and written from this
+  specification. Its workload run drives every tile at full rate, one
+  received cell every 8 cycles and one lookup every cycle, with
+  ``bcast_ready`` toggling, and prints the refresh period and the lookup and
+  update intervals. An uncontended run prints the level write latency.
+- fcu_tile and fcu_link_select each have a bench of their own for coverage
+  and mutants.
+- The project's own scripts cover the scan flush through every chain, a
+  four-state reset check in Icarus, flat timing across the levels, insertion
+  and skew, hold buffer area, SLVT share, utilization, keep-out, channels and
+  pin sides, each partition's budgets in all placed contexts, and the summed
+  drop.
+
+Targets
+-------
+
+========================================= ============================ =============================
+Target                                    Limit                        Measured by
+========================================= ============================ =============================
+Setup and hold, every mode, SS and FF     no violation                 signoff, flat timing script
+Insertion delay, ``clk`` to any clock pin 595 ps                       own script
+Skew across the hierarchy                 100 ps                       own script
+Hold buffers                              under 8% of cell area        own script
+SLVT cells                                at most 25% of cells         own script
+Static drop per rail                      3% (top 2.5, partitions 0.5) signoff ir, own sum
+Level write latency, uncontended          10 cycles                    bench, level_write_cycles
+Refresh period at LANES = 4               128 cycles                   bench, refresh_cycles
+Lookups and field updates                 one each per cycle           bench, lookup and update intervals
+Merge with forwarding                     one cycle                    RTL structure, timing
+========================================= ============================ =============================
