@@ -337,12 +337,22 @@ module fcu_top (
   assign cell_sent = bcast_valid && bcast_ready;
 
   // RECEIVE STATION
-  // A cell is taken only while u_link_select shows room too, so that no cell
-  // waits at the top while the partition is in reset or initializing.
+  // The station opens once u_link_select has shown rx_ready after a core
+  // reset, so no cell waits at the top while the partition is in reset or
+  // initializing. Its spare entry still absorbs the partition's own stalls,
+  // and cells held during a refill are applied after it.
   logic        station_rx_ready;
   logic        partition_rx_valid;
   logic        partition_rx_ready;
+  logic        partition_rx_open;
   logic [39:0] partition_rx_cell;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n)
+      partition_rx_open <= 1'b0;
+    else if (partition_rx_ready)
+      partition_rx_open <= 1'b1;
+  end
 
   fcu_skid_buffer #(
     .WIDTH (40)
@@ -350,7 +360,7 @@ module fcu_top (
     .clk       (clk),
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
-    .in_valid  (rx_valid && partition_rx_ready),
+    .in_valid  (rx_valid && partition_rx_open),
     .in_ready  (station_rx_ready),
     .in_data   (rx_cell),
     .out_valid (partition_rx_valid),
@@ -358,7 +368,7 @@ module fcu_top (
     .out_data  (partition_rx_cell)
   );
 
-  assign rx_ready = station_rx_ready && partition_rx_ready;
+  assign rx_ready = station_rx_ready && partition_rx_open;
 
   // LOOKUP STATIONS
   // Both are plain registers, because a lookup has a fixed latency of 8

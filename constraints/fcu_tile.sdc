@@ -1,0 +1,176 @@
+# MODE
+# Sign-off names the mode in SIGNOFF_MODE. The flow reads this file without
+# it and leaves test_mode and scan_en free, so that placement and repair see
+# the shift paths beside the functional ones.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+
+# CORE CLOCK
+set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+create_clock -name clk -period $core_period [get_ports clk]
+
+# RING CLOCK
+# In shift the top's clock mux drives this pin with the 100 MHz test clock.
+set ring_period [expr {$mode eq "shift" ? 10000 : 5000}]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+# UNCERTAINTY
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# TEST CONTROLS
+if {$mode eq "func"} {
+  # Functional operation, with the reset synchronizers in use
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Scan shift, with the resets taken straight from the pins
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The state RAMs have a typical view only, so their delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x28]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x28]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# Views for the top are written with TIMING_VIEW set, because
+# write_timing_model adds the clock pin's driver to every arc of the view.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
+
+# PORT BUDGETS
+# Every data pin is registered inside the tile, and the budgets count from the
+# mean clock arrival at the tile's registers. The minimum delays cover the
+# spread between the tile's clock and the top registers that face it, so the
+# tile closes hold on its own pins.
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# DEPTH REPORTS
+# Driven straight from the top's north pins, so these see the top's 450 ps
+# budget, its port buffer and the clock spread.
+set_input_delay {*}$core -max 570 [get_ports {depth_valid depth_data[*]}]
+set_input_delay {*}$core -min -100 [get_ports {depth_valid depth_data[*]}]
+set_output_delay {*}$core -max 570 [get_ports depth_ready]
+set_output_delay {*}$core -min -100 [get_ports depth_ready]
+
+# LEVEL BEATS
+# Toward the level station under the tile
+set_output_delay {*}$core -max 300 [get_ports {level_valid level_data[*]}]
+set_output_delay {*}$core -min -100 [get_ports {level_valid level_data[*]}]
+set_input_delay {*}$core -max 300 [get_ports level_ready]
+set_input_delay {*}$core -min -100 [get_ports level_ready]
+
+# RING
+# The clock plan sets no arrival target for the ring tree, so the ring pins
+# take twice the core pins' hold margin. node_id is a strap at the top and is
+# timed with the header that it is compared with.
+set_input_delay {*}$ring -max 500 [get_ports {ring_in_* node_id[*]}]
+set_input_delay {*}$ring -min -200 [get_ports {ring_in_* node_id[*]}]
+set_output_delay {*}$ring -max 500 [get_ports ring_out_*]
+set_output_delay {*}$ring -min -200 [get_ports ring_out_*]
+
+# SCAN
+# Chain 15 holds the ring-domain flops. The scan pins are wired across the
+# top from its test pins, and in func they show each chain's last flop.
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
+set core_scan_in [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
+set core_scan_out [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max 3300 $core_scan_in
+  set_input_delay {*}$ring -max 3300 [get_ports {scan_in[15]}]
+  set_output_delay {*}$core -max 3300 $core_scan_out
+  set_output_delay {*}$ring -max 3300 [get_ports {scan_out[15]}]
+} else {
+  set_input_delay {*}$core -max 550 $core_scan_in
+  set_input_delay {*}$ring -max 1800 [get_ports {scan_in[15]}]
+  set_output_delay {*}$core -max 550 $core_scan_out
+  set_output_delay {*}$ring -max 1800 [get_ports {scan_out[15]}]
+}
+set_input_delay {*}$core -min -100 $core_scan_in
+set_input_delay {*}$ring -min -200 [get_ports {scan_in[15]}]
+set_output_delay {*}$core -min -100 $core_scan_out
+set_output_delay {*}$ring -min -200 [get_ports {scan_out[15]}]
+
+# The flow leaves scan_en free and times it like the scan pins. test_mode
+# stays untimed there, since it holds still while the part runs.
+if {$mode eq "flow"} {
+  set_input_delay {*}$core -max 550 [get_ports scan_en]
+  set_input_delay {*}$core -min -100 [get_ports scan_en]
+}
+
+# RESETS
+# In shift the tester drives both resets on the test clock, and they reach
+# the flops past the synchronizers, so they are timed like the scan pins.
+# Otherwise they are asynchronous and enter through two-flop synchronizers,
+# so they are bounded without clock latency and have no hold check.
+# The zero input delays give each reset its clock, so that the timer counts
+# the first stages as constrained.
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max 3300 [get_ports rst_n]
+  set_input_delay {*}$core -min -100 [get_ports rst_n]
+  set_input_delay {*}$ring -max 3300 [get_ports ring_rst_n]
+  set_input_delay {*}$ring -min -200 [get_ports ring_rst_n]
+} else {
+  set_input_delay {*}$core 0 [get_ports rst_n]
+  set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
+
+# RING NODE CROSSING
+# These are the only paths between clk and ring_clk. Each is bounded to one
+# core cycle without clock latency and has no hold check, and each names the
+# registers at both ends, so that the scan paths through them stay timed.
+
+# Request, acknowledge and core availability cross through two-flop
+# synchronizers, which take any arrival, so only the wire into the first
+# stage is bounded.
+set first_stages [get_pins {
+  u_ring_node.u_core_access.u_request_sync.sync_first*/D
+  u_ring_node.u_acknowledge_sync.sync_first*/D
+  u_ring_node.u_core_available_sync.sync_first*/D
+}]
+set_max_delay 1000 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# Operation, address and write data are held in the node's packet registers
+# while the request is high, and the core loads them only after its
+# synchronized request has risen.
+set packet [get_cells {u_ring_node.header* u_ring_node.data_low* u_ring_node.data_high*}]
+set command [get_pins {
+  u_ring_node.u_core_access.reg_op*/D
+  u_ring_node.u_core_access.reg_address*/D
+  u_ring_node.u_core_access.reg_write_data*/D
+}]
+set_max_delay 1000 -ignore_clock_latency -from $packet -to $command
+set_false_path -hold -from $packet -to $command
+
+# Read data and error are held in the core's response registers while the
+# acknowledge is high, and the node loads them, through its packet clock
+# gates, only after its synchronized acknowledge has risen.
+set response [get_cells {
+  u_ring_node.u_core_access.response_error*
+  u_ring_node.u_core_access.response_data*
+}]
+set packet_inputs [get_pins {
+  u_ring_node.header*/D
+  u_ring_node.data_low*/D
+  u_ring_node.data_high*/D
+  u_ring_node.u_data_low_gate.u_icg/ENA
+  u_ring_node.u_data_high_gate.u_icg/ENA
+}]
+set_max_delay 1000 -ignore_clock_latency -from $response -to $packet_inputs
+set_false_path -hold -from $response -to $packet_inputs

@@ -1,0 +1,128 @@
+include = "signoff/fcu_link_select.limits.toml"
+design = "designs/fcu_link_select.json"
+
+[files]
+synth = "build/fcu_link_select/results/asap7/fcu_link_select/base/1_2_yosys.v"
+odb = "build/fcu_link_select/results/asap7/fcu_link_select/base/6_final.odb"
+gds = "build/fcu_link_select/results/asap7/fcu_link_select/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fcu_link_select.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcu_link_select.sdc"]
+
+# PORT BUDGETS
+# Every data pin is registered inside the partition, and the minimum delays
+# let it close hold on its own pins against 70 ps of branch and corner spread
+# (150 ps on the ring tree) with 5% OCV.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rx_valid", "rx_cell", "lookup_valid", "lookup_dest"]
+input_ns = [-0.1, 0.3]
+
+[[timing.port]]
+name = ["result_valid", "result_bundle"]
+output_ns = [-0.1, 0.3]
+
+[[timing.port]]
+name = ["rx_ready"]
+output_ns = [-0.1, 0.67]
+
+[[timing.port]]
+name = ["lookup_ready"]
+output_ns = [-0.1, 0.52]
+
+[[timing.port]]
+name = ["ring_in_*"]
+input_ns = [-0.2, 0.5]
+
+[[timing.port]]
+name = ["ring_out_*"]
+output_ns = [-0.2, 0.5]
+
+[[timing.port]]
+name = ["scan_in[15]"]
+modes = ["func"]
+input_ns = [-0.2, 1.8]
+
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["func"]
+output_ns = [-0.2, 1.8]
+
+[[timing.port]]
+name = ["scan_in[15]"]
+modes = ["shift"]
+input_ns = [-0.2, 3.3]
+
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["shift"]
+output_ns = [-0.2, 3.3]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [-0.1, 3.3]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["shift"]
+input_ns = [-0.2, 3.3]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [-0.1, 0.55]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [-0.1, 0.55]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [-0.1, 3.3]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [-0.1, 3.3]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["model/ram/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request*", "u_ring_node.u_core_access.acknowledge*", "u_ring_node.u_core_access.core_available*"]
+reason = "the ring node's request, its acknowledge and the core's availability each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.header*", "u_ring_node.data_low*", "u_ring_node.data_high*", "u_ring_node.u_core_access.response_error*", "u_ring_node.u_core_access.response_data*"]
+reason = "packet and response registers hold still during the handshake and are loaded through clock gates enabled from the synchronized request or acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous pins, each taken through a two-flop synchronizer in its own domain; in shift the tester drives them on the test clock and the SDC times them"
