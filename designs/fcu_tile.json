@@ -14,25 +14,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcu_tile_tb",
-    "files": ["tb/fcu_tile_tb.sv"],
+    "files": [
+      "tb/fcu_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=model"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=model",
+      "+test=average",
+      "+test=stall",
+      "+test=parity",
+      "+test=drop",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=reset_sweep"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcu_model.py",
-  "macros": ["fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fcu_tile/config.mk", "sdc": ["constraints/fcu_tile.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fcu_tile/config.mk",
+    "sdc": [
+      "constraints/fcu_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

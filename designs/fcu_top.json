@@ -25,25 +25,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcu_top_tb",
-    "files": ["tb/fcu_top_tb_pkg.sv", "tb/fcu_top_tb.sv"],
+    "files": [
+      "tb/fcu_top_tb_pkg.sv",
+      "tb/fcu_top_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=level_write",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=reset_min",
+      "+test=errors",
+      "+test=registers",
+      "+test=stall",
+      "+test=one_bank",
+      "+test=large_k",
+      "+test=config"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcu_model.py",
-  "macros": ["fakeram7_64x28", "fakeram_256x64", "fcu_tile", "fcu_link_select"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram_256x64",
+    "fcu_tile",
+    "fcu_link_select"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fcu_top/config.mk", "sdc": ["constraints/fcu_top.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fcu_top/config.mk",
+    "sdc": [
+      "constraints/fcu_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -254,9 +254,12 @@ four banks of 256 words: bank dest[1:0], word dest[9:2], bundle b in bits
 - The level map is applied when the cell leaves the input skid buffer. A cell
   already past that point keeps the weights of the map it was mapped with.
 - Latency: with no lookup on the banks concerned, every level of a cell
-  accepted at the top port at edge n is written by edge n + 10 (6 in the
-  current implementation). With lookups on the same bank the write waits for
-  port cycles, at most 16 cycles per operation (aging rule below).
+  accepted at the top port at edge n is written by edge n + 10 (n + 5 in the
+  current implementation). With lookups on the same bank each port operation
+  of the lane waits at most 17 cycles (aging rule below). A field update then
+  waits behind at most the entries of the cells ahead of it in the top
+  station, the partition's skid buffer and the lane queue, two port
+  operations each.
 
 Lookups
 -------

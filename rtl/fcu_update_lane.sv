@@ -214,8 +214,8 @@ module fcu_update_lane (
   assign merge_base    = use_slot1 ? slot_data[1] : use_slot0 ? slot_data[0] : read_data;
 
   always_comb begin
-    merge_data = merge_base;
-    merge_data[4 * merge_bundle +: 4] = merge_weight;
+    for (int field = 0; field < 16; field++)
+      merge_data[4 * field +: 4] = merge_bundle == 4'(field) ? merge_weight : merge_base[4 * field +: 4];
   end
 
   // PENDING WRITE SLOTS
