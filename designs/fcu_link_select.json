@@ -16,25 +16,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fcu_link_select_tb",
-    "files": ["tb/fcu_link_select_tb.sv"],
+    "files": [
+      "tb/fcu_link_select_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=model"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=model",
+      "+test=init",
+      "+test=traffic",
+      "+test=latency",
+      "+test=one_bank",
+      "+test=skid",
+      "+test=refill",
+      "+test=core_reset",
+      "+test=ring"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/fcu_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/fcu_link_select/config.mk", "sdc": ["constraints/fcu_link_select.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/fcu_link_select/config.mk",
+    "sdc": [
+      "constraints/fcu_link_select.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
