@@ -46,7 +46,8 @@ Core reset alone (``rst_n`` low, ring running):
 - The ring keeps running. A packet for an instance whose core is in reset or
   initializing returns with status *error* and no register access. An access
   in progress when the core reset arrives completes on the ring with status
-  *error*.
+  *error*, or with status *ok* and its data when the acknowledge reached
+  the node before the reset.
 
 Ring reset alone (``ring_rst_n`` low, core running):
 
@@ -430,8 +431,9 @@ Lookup and update on one bank port Lookup first; an update waiting 16 cycles
                                    claims the port
 Ring write and traffic using it    New value for samples or cells entering
                                    the consuming stage after the acknowledge
-Ring access and core reset         Status error, no access or an access whose
-                                   result is discarded
+Ring access and core reset         Status error, or status ok with the data
+                                   of an access that completed before the
+                                   reset
 REFILL and pending updates         Updates drain first, then the refill;
                                    cells still in the top station follow it
 Two level beats in one cycle       Both packed into one cell, tiles

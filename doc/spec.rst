@@ -87,11 +87,13 @@ arrives.
 Minimum lengths, with the other clock running:
 
 - ``rst_n``, 32 ``clk`` cycles. The core synchronizer needs two edges to
-  assert and one more for the synchronous clear to act. The ring side must
-  then see core-ready fall before the core can take a new request: its
-  synchronizer needs up to three ring cycles, 15 ns or 15 core cycles. That
-  makes 18 cycles, and the 32-cycle minimum leaves margin for a slow ring
-  clock edge and a request that was raised just before the reset.
+  assert and one more for the synchronous clear to act. Before the core can
+  take a new request, the ring side must see core-ready fall (up to three
+  ring cycles through its synchronizer, 15 ns), drop a request it had raised
+  (one ring edge, 5 ns), and the core must see that request fall through its
+  own synchronizer (three core cycles). The sum is about 23 ns. The top node
+  is the tightest case, because it has no memory to initialize after the
+  reset. The 32-cycle minimum covers this with margin.
 - ``ring_rst_n``, 8 ``ring_clk`` cycles. Two edges assert the synchronizer
   and one clears the ring flops. The core side must see a request that the
   reset dropped fall through its own two-flop synchronizer (under one ring
@@ -151,12 +153,14 @@ takes the newest data, all in one cycle, so the lane never writes back a
 stale copy. The compare includes the write made at the edge that opens the
 merge cycle.
 
-Note that with the port priority below the compare finds no match in
-operation. A lane issues a read only when it has no write pending, and its
-consecutive entries alternate between words 2g and 2g+1, so at most two
-entries of different words are in flight. The compare is kept so that the
-merge stays correct for any entry order, and its unreachable arm is excluded
-from coverage for that reason.
+Note that both compares are needed. Two cells of one group for different
+bundles can reach a lane back to back, after a stall or behind lookups on
+the bank, and then the first cell's write of word 2g lands at the edge that
+loads the second cell's read of 2g. That write is neither in the read data
+nor still pending, so without the compare of the last write the second write
+would restore the first bundle's old weight. The update lane model finds this
+case when either compare is removed. The compare set never holds two writes
+of one word, so a one-hot select is enough.
 
 Each lane counts the consecutive edges it has lost to lookups. A lookup
 accepted at the top after ``lookup_ready`` was registered at edge e reads at

@@ -1,0 +1,285 @@
+Design review
+=============
+
+Cryolite-FCU was reviewed as a plan, before design work, against the
+requirements. The review worked concrete cases through the plan and kept only
+faults that it could show. Each row gives the failing case, its severity, the
+fix now in the specification (or the reason for none), and the run that
+covers it. Rows R1 to R12 come from the first review of the plan, S1 to S4
+from a second review of the revised plan, and M1 to M8 from the two protocol
+models that ``make model`` runs.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lookups every cycle with dest[1:0] = 0 take bank 0's port on every
+       edge. Lane 0 never reads, its queue fills, ``rx_ready`` stays low and
+       no weight is updated anywhere.
+     - high
+     - An update operation that has waited 16 cycles claims its port, and
+       ``lookup_ready`` is low in the cycle whose lookup would reach it. The
+       specification states the rates with spread lookups and with lookups
+       on one bank.
+     - Top bench run one_bank, link-select bench run one_bank, workload run
+       figures, update lane model (aging bound).
+   * - R2
+     - ``rx_ready`` was registered while a cell spent two cycles in the input
+       register and mapping stage. After a long stall two cells arrive back
+       to back at a lane with room for one, and the second cell's two
+       entries are lost without an error.
+     - high
+     - A two-entry skid buffer at the partition pin, from which a cell leaves
+       only when every lane has room for both of its entries. The tile's
+       depth input uses the same structure.
+     - Top bench run stall, link-select bench run skid, update lane model
+       (queue and skid buffer overflow checks).
+   * - R3
+     - The top stations raised ready about 2 cycles after reset while
+       u_link_select initialized for about 260 cycles, so an early lookup
+       took far longer than 8 cycles.
+     - high
+     - Every top ready includes the registered ready of the partition behind
+       it. The lookup stations are plain registers and the top's
+       ``lookup_ready`` comes from u_link_select.
+     - Top bench runs core_reset and reset_min, with a lookup and a cell in
+       the first cycle after each reset ends.
+   * - R4
+     - Without framing, a ring reset drops the first two flits of a packet,
+       the third is parsed as a header (0x4A13 reads as a write to u_tile0,
+       address 0x013), and every later packet is parsed out of step.
+     - high
+     - ``first`` marks the header on every hop, a node drops flits until it
+       sees a header, and ``ring_in_ready`` is low during the top node's
+       reset and for 8 ring cycles after.
+     - Top bench run ring_reset, with a header in each of the first three
+       ring cycles after the reset and a reset at each flit. Ring model.
+   * - R5
+     - A stored level 5 has one bit flipped to 4. The reseed also gives 4,
+       no change is seen, and the MACs keep level 5 while the depth stays
+       steady.
+     - medium
+     - A read with bad parity always reports the reseeded level.
+     - Top bench run errors and tile bench run parity, one flipped bit in
+       each parity group.
+   * - R6
+     - With LANES = 3 one lane owns two banks, so the refresh period is 256
+       cycles and not 171.
+     - medium
+     - The RTL accepts LANES of 2 or 4 only.
+     - Refresh measurement at LANES = 4 in the workload run and at LANES = 2
+       in the tile bench.
+   * - R7
+     - The level map reset to zero, so initialization wrote weight 0 into
+       every field. After configuration the first cell gave one bundle a
+       nonzero weight, and every lookup picked that bundle until 2,048 cells
+       had covered the table.
+     - medium to high
+     - The map resets to a nonzero default, and the REFILL command writes
+       every word with the current level-0 weight while both readies are
+       low.
+     - Top bench run config, with a lookup straight after configuration and
+       after a refill. Link-select bench run refill.
+   * - R8
+     - With k = 8, depth 10 and average 0, the step (160 >>> 8) is 0, so the
+       average never reaches a level-1 threshold at 8.
+     - medium
+     - None in the formula, which is the requirement's. k is limited to 0 to
+       7, and the specification gives the shortfall bound of 2^(k-4) depth
+       units for setting thresholds. It is listed as a known weakness.
+     - Top bench run large_k, a steady depth just above a threshold at
+       k = 7, checked against the reference model.
+   * - R9
+     - The clock plan routed partition clock nets on M5 and M6, above
+       fcu_tile's top routing layer M5.
+     - high
+     - Tile clock nets are routed on M4 and M5, and the 150 ps insertion
+       target was derived for those layers.
+     - fcu_tile sign-off routing check and the CI routing-layer check.
+   * - R10
+     - Partition budgets copied from the top, with zero minimum delays, give
+       about -71 ps of hold slack at FF from a top station into
+       u_link_select's receive register, with 70 ps of branch and corner
+       spread. The tile's depth inputs see about 570 ps in place against a
+       450 ps budget.
+     - high
+     - Partition budgets are derived from the clock plan (minimum delays
+       about -100 ps, tile depth maximum about 570 ps), and each station that
+       faces a partition hangs on that partition's top clock branch.
+     - Flat timing script at FF with no hold violation, and the check of
+       each partition's budgets in every placed context.
+   * - R11
+     - The top's 2.0% share of the static drop is used up before any logic,
+       since a bump array fed at single bumps drops about 2.7% at
+       1.6 W/mm2 and u_link_select's RAMs alone draw about 1.5 W/mm2.
+     - high (estimate)
+     - The limit is shared as 2.5% for the top and 0.5% for each partition.
+       Each bump is modelled as its pad footprint on the straps, and
+       u_link_select's drop is checked early with its workload power.
+     - Sign-off IR check at every level and the summed-drop script.
+   * - R12
+     - The top's M7 straps and the tiles' M5 supply pins are both vertical,
+       so they join only where a strap lies exactly over a pin, which the
+       63 um tile pitch does not keep.
+     - medium to high
+     - A macro grid of horizontal M6 straps over each tile joins the M5 pins
+       to M7, at the cut pitch that the V6 spacing rule needs.
+     - Sign-off grid and macro checks at the top and the CI check for
+       unconnected supplies.
+   * - S1
+     - A queue reported level 3 before a core reset. After the reset its
+       word holds level 0, and while the level stays 0 nothing is reported,
+       so the receivers keep level 3 for good.
+     - high
+     - Initialization writes every word as unreported (all parity bits
+       inverted), so the first sample of every queue after a reset reports
+       its level. Thresholds reset to all ones, so every queue reports level
+       0 until it is configured.
+     - Top bench runs core_reset and reset_min, tile bench runs core_reset
+       and reset_sweep.
+   * - S2
+     - A lookup is accepted at the top while ``lookup_ready`` is high, and
+       the aging claim lowers ready before the lookup reaches the partition
+       pin. The lookup then meets a low ready at the pin and is dropped or
+       served late.
+     - high
+     - The top registers ``lookup_valid && lookup_ready``, the partition
+       serves every valid at its pin, and reserved port slots are counted
+       from acceptance at the top port.
+     - Top bench run one_bank (result exactly 8 cycles after every accepted
+       lookup). Update lane model, which fails when the slots are counted
+       from the partition pin.
+   * - S3
+     - An update reads a word, a REFILL then writes that word, and the update
+       writes back its merged copy of the old word, undoing the refill in the
+       other 15 fields.
+     - medium
+     - The refill starts only after accepted lookups, the skid buffer, the
+       queues, the read registers and the pending writes have drained. Cells
+       still in the top station are applied after it.
+     - Link-select bench run refill, top bench run config, update lane model.
+   * - S4
+     - In scan capture both domains are clocked from ``clk``, but no
+       constraint mode times the handshake paths between the ring nodes and
+       their cores in capture, so their hold is not checked.
+     - high
+     - Open. A capture-mode hold check (``test_mode`` 1, ``scan_en`` 0) is
+       needed per partition and flat, with an arrival target for the ring
+       tree in test mode. It is planned with the clock tree work.
+     - None yet.
+   * - M1
+     - Two cells of one group for different bundles reach the lane back to
+       back, after a stall or behind lookups on the bank. The first cell's
+       write of word 2g is made at the edge that loads the second cell's read
+       of 2g, so it is neither in the read data nor in the pending list, and
+       the second write restores the first bundle's old weight.
+     - high
+     - The merge also compares the write made at the edge that loaded the
+       read register. Both compares are reachable, and the compare set never
+       holds two writes of one word.
+     - Update lane model. Link-select bench case: two cells of group g for
+       bundles 0 and 1 on consecutive cycles at the partition pin, with no
+       lookups. Words 2g and 2g+1 of every bank must end with both new
+       weights. Top bench run stall, when the receive station releases such
+       a pair back to back.
+   * - M2
+     - A core reset clears the core's read data register after the node has
+       seen the acknowledge, and the node returns status ok with the reset
+       value.
+     - medium
+     - The read data and error register in the core has no reset and changes
+       only at an access. Only the acknowledge is cleared.
+     - Ring model. Top bench case in run core_reset: write a known value to
+       SCRATCH, read it back with ``rst_n`` asserted in each ``clk`` cycle of
+       the handshake. The read returns ok with that value or error, never ok
+       with another value.
+   * - M3
+     - A node raises its request while its synchronized acknowledge is still
+       high from its previous access, and returns that access's read data
+       for the new packet. Only the length of a ring turn hides it today.
+     - medium
+     - The ring side raises a request only while its synchronized
+       acknowledge is low.
+     - Ring model only, since the ring turn hides the case on the bench.
+   * - M4
+     - A ring reset clears the node's request registers while the core still
+       sees the request, and the core performs an access with the reset
+       operation, address and data.
+     - medium
+     - The request's operation, address and write data registers have no
+       reset and change only when a request is raised.
+     - Ring model. Top bench case in run ring_reset: ``ring_rst_n`` asserted
+       in each ring cycle of a THRESHOLD write to u_tile0. Afterwards the
+       register holds the old or the new value and no other register has
+       changed.
+   * - M5
+     - If a core's ready flag rises before its node has seen it low, dropped
+       the request and the core has seen the request fall, the core serves
+       the dropped request. That gives a second access for one packet or an
+       access after the packet returned with error.
+     - medium
+     - None in logic. The 32-cycle minimum of ``rst_n`` covers about 3 ring
+       cycles for the flag, one ring edge to drop the request and 3 ``clk``
+       cycles for the core to see it, about 23 ns. The top node, which has
+       no memory to initialize, is the tightest case.
+     - Ring model, with the reset length as its precondition. Top bench run
+       reset_min, ``rst_n`` at 32 cycles in each ring cycle of a handshake to
+       the top node.
+   * - M6
+     - A ring reset that ends before every core has seen its request fall and
+       dropped its acknowledge lets a core serve the lost packet after
+       ``ring_in_ready`` rises.
+     - medium
+     - None in logic. The 8-cycle minimum of ``ring_rst_n`` (40 ns) covers
+       the 3 ``clk`` cycles that the core needs.
+     - Ring model, with the reset length as its precondition. Top bench run
+       reset_min, ``ring_rst_n`` at 8 cycles at each flit of a write.
+   * - M7
+     - A node cannot tell whether its acknowledge arrived before a core
+       reset. When it sees the acknowledge first, the packet returns ok with
+       valid read data, which the specification did not list.
+     - low
+     - The specification lists status ok with the completed access as a
+       third outcome of a core reset during an access.
+     - Ring model. Run core_reset accepts ok with correct data or error.
+   * - M8
+     - A master that keeps offering its flit across a ring reset delivers a
+       data flit before any header once ``ring_in_ready`` rises, and flits of
+       the lost packet can still return in the ring cycles before the top
+       node's synchronizer asserts.
+     - low
+     - The master withdraws ``ring_in_valid`` when it asserts
+       ``ring_rst_n`` and ignores ``ring_out`` flits until ``ring_in_ready``
+       rises. The top node takes a flit only while ``ring_in_ready`` is high.
+     - Ring model. Top bench run ring_reset.
+
+Model runs
+----------
+
+Both models are checked exhaustively by rumur with two threads. The ring
+model has two nodes and the return register, and the update lane model has
+one bank with its 8-entry queue and 16-cycle aging limit over two words of
+two fields. Each model states in its own text what it leaves out.
+
+============ ========= ========= ==============================================
+Model        States    Time      Checks
+============ ========= ========= ==============================================
+ring         2,325,664 36 s      ownership, data, flit order, unexpected
+                                 flits, recovery without further resets
+update_lane  1,901,592 21 s      newest value at every write and after drain,
+                                 queue and skid overflow, aging bound,
+                                 claimed port slots
+============ ========= ========= ==============================================
+
+The fixes of rows R1, R2, S2, S3, M1 to M6 and M8 were each taken out once
+from a copy of the model that covers them, and every such copy gave a
+counterexample.
