@@ -1,0 +1,144 @@
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_DIR ?= constraints
+
+PARTITIONS = fcu_tile fcu_link_select
+LEVELS = $(PARTITIONS) fcu_top
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on ORFS's command
+# line. DFFHQx4 is barred because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PLACE_SCRIPTS = flow/floorplan.py flow/scan_replace.tcl flow/scan_stitch.tcl flow/layout_picture.py \
+	flow/check_floorplan.py
+
+.PHONY: all model bench ci ci-flow xcheck scan-flush place $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) FORCE
+
+all: place
+
+.PRECIOUS: $(BUILD)/%/synth.hash $(BUILD)/%/synth.done $(BUILD)/%/place.hash $(BUILD)/%/place.done
+
+# CHECKS
+# `make ci` is the landing check. `make model` runs the protocol models, which
+# take about a minute each and stay out of CI.
+ci:
+	NUM_CORES=$(NUM_CORES) bash tests/ci.sh
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(BUILD)/bench/$$level --only lock,design,bench,coverage,mutants || exit 1; \
+	done
+
+xcheck:
+	tests/xcheck/run.sh
+
+scan-flush:
+	for level in $(LEVELS); do python3 tests/scan/flush.py $$level || exit 1; done
+
+# PROTOCOL MODELS
+# Deadlock is checked by the ring model's liveness property and the update
+# lane's aging bound, so rumur's stuttering check, which every idle state
+# would trip, is off.
+MODEL_DIR := $(BUILD)/model
+MODELS    := ring update_lane
+
+model: $(addprefix $(MODEL_DIR)/,$(MODELS))
+	@for name in $(MODELS); do \
+	  echo "model $$name"; \
+	  $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; status=$$?; \
+	  grep -E "No error found|error\(s\) found|failed|violated|deadlock|states, " $(MODEL_DIR)/$$name.log | grep -v " thread "; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$$name.log; then \
+	    echo "model $$name failed, trace in $(MODEL_DIR)/$$name.log"; exit 1; \
+	  fi; \
+	done
+
+$(MODEL_DIR)/%: model/murphi/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads 2 --deadlock-detection off --output $@.c $<
+	cc -O2 -mcx16 -o $@ $@.c -lpthread
+
+# ORFS
+# $(1) level, $(2) work folder
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(2) \
+	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' \
+	'VERILOG_FILES=$(abspath $(RTL_FILES))' SDC_FILE=$(abspath $(SDC_DIR)/$(1).sdc)
+results = $(2)/results/asap7/$(1)/base
+reports = $(2)/reports/asap7/$(1)/base
+
+# Rewrites a stamp only when the hash of its inputs changes, so that a stage
+# reruns when the content of an input changes and not when its date does.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) || echo missing; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+# The elaborated design is written first, without source locations, and its
+# hash stands for the RTL, so that an edit to another level's files leaves
+# this level alone.
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.done))
+$(foreach level,$(LEVELS),$(eval CANONICAL_$(level) = $(call results,$(level),$(BUILD)/$(level))/1_1_yosys_canonicalize.rtlil))
+
+$(BUILD)/%/synth.hash: FORCE
+	@mkdir -p $(@D)
+	test -f $(SDC_DIR)/$*.sdc
+	$(call orfs,$*,$(BUILD)/$*) do-yosys-canonicalize > $(BUILD)/$*/canonicalize.log
+	$(call stamp,$(CANONICAL_$*) $(SDC_DIR)/$*.sdc flow/common.mk flow/$*/config.mk $(wildcard flow/$*/*.tcl),$(DONT_USE))
+
+$(BUILD)/%/synth.done: $(BUILD)/%/synth.hash
+	$(call orfs,$*,$(BUILD)/$*) do-yosys
+	touch $@
+
+# FLOORPLAN, POWER GRID AND PLACEMENT
+# Every stage keeps its database under build/<level>/results. The partitions
+# then write their abstracts from the placed database, one corner a session,
+# for the top to be placed on.
+place: $(addprefix place-,$(LEVELS))
+
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place.done))
+
+$(BUILD)/%/place.hash: $(BUILD)/%/synth.done FORCE
+	$(call stamp,$(BUILD)/$*/synth.hash $(PLACE_SCRIPTS) $(wildcard flow/$*/*.tcl) $(PARTITION_STAMPS_$*),)
+
+PARTITION_STAMPS_fcu_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.hash)
+$(BUILD)/fcu_top/place.hash: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.done)
+
+ABSTRACT_LEFS_fcu_top = $(foreach level,$(PARTITIONS),$(call results,$(level),$(BUILD)/$(level))/$(level).lef)
+STRAP_LAYER_fcu_tile = M5
+STRAP_LAYER_fcu_link_select = M6
+STRAP_LAYER_fcu_top = M9
+
+$(BUILD)/%/place.done: $(BUILD)/%/place.hash
+	python3 flow/floorplan.py $* $(call reports,$*,$(BUILD)/$*)/synth_stat.txt $(BUILD)/$*/floorplan \
+		--lef $(ABSTRACT_LEFS_$*)
+	$(call orfs,$*,$(BUILD)/$*) clean_floorplan clean_place
+	$(call orfs,$*,$(BUILD)/$*) do-1_synth
+	$(call orfs,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+	$(call orfs,$*,$(BUILD)/$*) do-floorplan do-place
+	$(if $(filter $*,$(PARTITIONS)),TIMING_VIEW=1 $(call orfs,$*,$(BUILD)/$*) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract)
+	$(if $(filter $*,$(PARTITIONS)),TIMING_VIEW=1 $(call orfs,$*,$(BUILD)/$*) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract)
+	openroad -no_init -no_splash -exit -python flow/layout_picture.py \
+		$(call results,$*,$(BUILD)/$*)/3_place.odb $(BUILD)/$*/$*_place.png $(STRAP_LAYER_$*)
+	python3 flow/check_floorplan.py $* $(call results,$*,$(BUILD)/$*)/3_place.odb
+	touch $@
+
+# CI FLOW
+# fcu_tile from a clean folder through global placement. The check fails on
+# an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply, and then holds the placed tile to the
+# floorplan and scan targets.
+CI_WORK = $(BUILD)/ci/fcu_tile
+
+ci-flow:
+	rm -rf $(CI_WORK)
+	$(call orfs,fcu_tile,$(CI_WORK)) do-yosys-canonicalize do-yosys
+	python3 flow/floorplan.py fcu_tile $(call reports,fcu_tile,$(CI_WORK))/synth_stat.txt $(CI_WORK)/floorplan
+	$(call orfs,fcu_tile,$(CI_WORK)) do-1_synth
+	$(call orfs,fcu_tile,$(CI_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+	$(call orfs,fcu_tile,$(CI_WORK)) do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call orfs,fcu_tile,$(CI_WORK)) run RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl RUN_LOG_NAME_STEM=ci_check
+	python3 flow/check_floorplan.py fcu_tile $(call results,fcu_tile,$(CI_WORK))/3_3_place_gp.odb
