@@ -11,8 +11,8 @@ LEVELS = $(PARTITIONS) fcu_top
 # line. DFFHQx4 is barred because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-PLACE_SCRIPTS = flow/floorplan.py flow/scan_replace.tcl flow/scan_stitch.tcl flow/layout_picture.py \
-	flow/check_floorplan.py
+PLACE_SCRIPTS = flow/floorplan.py flow/scan_replace.tcl flow/scan_stitch.tcl flow/write_view.tcl \
+	flow/layout_picture.py flow/check_floorplan.py
 
 .PHONY: all model bench ci ci-flow xcheck scan-flush place $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) FORCE
 
@@ -95,8 +95,10 @@ $(BUILD)/%/synth.done: $(BUILD)/%/synth.hash
 
 # FLOORPLAN, POWER GRID AND PLACEMENT
 # Every stage keeps its database under build/<level>/results. The partitions
-# then write their abstracts from the placed database, one corner a session,
-# for the top to be placed on.
+# then write their abstracts from the placed database, one corner a session
+# and with an ideal clock, for the top to be placed on. The floorplan and the
+# placement are separate calls, because under make -j the stages named in one
+# call would run at the same time.
 place: $(addprefix place-,$(LEVELS))
 
 $(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/place.done))
@@ -108,6 +110,7 @@ PARTITION_STAMPS_fcu_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place
 $(BUILD)/fcu_top/place.hash: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/place.done)
 
 ABSTRACT_LEFS_fcu_top = $(foreach level,$(PARTITIONS),$(call results,$(level),$(BUILD)/$(level))/$(level).lef)
+VIEW_CORNERS = slow typical fast
 STRAP_LAYER_fcu_tile = M5
 STRAP_LAYER_fcu_link_select = M6
 STRAP_LAYER_fcu_top = M9
@@ -118,9 +121,12 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.hash
 	$(call orfs,$*,$(BUILD)/$*) clean_floorplan clean_place
 	$(call orfs,$*,$(BUILD)/$*) do-1_synth
 	$(call orfs,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
-	$(call orfs,$*,$(BUILD)/$*) do-floorplan do-place
-	$(if $(filter $*,$(PARTITIONS)),TIMING_VIEW=1 $(call orfs,$*,$(BUILD)/$*) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract)
-	$(if $(filter $*,$(PARTITIONS)),TIMING_VIEW=1 $(call orfs,$*,$(BUILD)/$*) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract)
+	$(call orfs,$*,$(BUILD)/$*) do-floorplan
+	$(call orfs,$*,$(BUILD)/$*) do-place
+	$(if $(filter $*,$(PARTITIONS)),for corner in $(VIEW_CORNERS); do \
+		$(call orfs,$*,$(BUILD)/$*) ABSTRACT_SOURCE=3_place CORNERS=$$corner \
+			run RUN_SCRIPT=$(CURDIR)/flow/write_view.tcl RUN_LOG_NAME_STEM=3_view_$$corner || exit 1; \
+	done)
 	openroad -no_init -no_splash -exit -python flow/layout_picture.py \
 		$(call results,$*,$(BUILD)/$*)/3_place.odb $(BUILD)/$*/$*_place.png $(STRAP_LAYER_$*)
 	python3 flow/check_floorplan.py $* $(call results,$*,$(BUILD)/$*)/3_place.odb

@@ -1,7 +1,7 @@
 # MODE
 # Sign-off names the mode in SIGNOFF_MODE. The flow reads this file without
-# it and leaves test_mode and scan_en free, so that placement and repair see
-# the shift paths beside the functional ones.
+# it, holds test_mode at 0 and leaves scan_en free, so that placement and
+# repair see the shift paths beside the functional ones.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -29,6 +29,11 @@ if {$mode eq "func"} {
   # Scan shift, with the resets taken straight from the pins
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow holds test_mode at 0, as the top does to keep clk off its ring
+  # clock mux, so the views that the top is placed on carry the functional
+  # reset paths. The reset bypass is timed in shift, with 3.3 ns of budget.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ON-CHIP VARIATION
@@ -104,8 +109,7 @@ set_input_delay {*}$ring -min -200 [get_ports {scan_in[15]}]
 set_output_delay {*}$core -min -100 $core_scan_out
 set_output_delay {*}$ring -min -200 [get_ports {scan_out[15]}]
 
-# The flow leaves scan_en free and times it like the scan pins. test_mode
-# stays untimed there, since it holds still while the part runs.
+# The flow leaves scan_en free and times it like the scan pins.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 550 [get_ports scan_en]
   set_input_delay {*}$core -min -100 [get_ports scan_en]

@@ -1,7 +1,7 @@
 # MODE
 # Sign-off names the mode in SIGNOFF_MODE. The flow reads this file without
-# it and leaves test_mode and scan_en free, so that placement and repair see
-# the shift paths beside the functional ones.
+# it, holds test_mode at 0 and leaves scan_en free, so that placement and
+# repair see the shift paths beside the functional ones.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -31,6 +31,11 @@ if {$mode eq "func"} {
   # Scan shift on clk, with the resets taken straight from the pins
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow holds test_mode at 0. Left free, it lets clk reach the ring
+  # flops through u_clock_mux beside ring_clk, and the ring pins and the ring
+  # logic are then timed at the core period.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # ON-CHIP VARIATION
@@ -114,8 +119,7 @@ set_input_delay {*}$ring -min 0 $ring_scan_in
 set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
-# The flow leaves scan_en free and times it like the scan pins. test_mode
-# stays untimed there, since it holds still while the part runs.
+# The flow leaves scan_en free and times it like the scan pins.
 if {$mode eq "flow"} {
   set_input_delay {*}$core -max 300 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
@@ -144,7 +148,9 @@ if {$mode eq "shift"} {
 # core cycle without clock latency and has no hold check, and each names the
 # registers at both ends, so that the scan paths through them stay timed. In
 # shift both ends run on clk, and the paths end at D pins that the scan flops
-# do not sample while scan_en is 1.
+# do not sample while scan_en is 1. The scan flush simulation shifts every
+# chain through these registers with the functional logic running, and is the
+# test that a value at those D pins never reaches a chain in shift.
 
 # Request, acknowledge and core availability cross through two-flop
 # synchronizers, which take any arrival, so only the wire into the first

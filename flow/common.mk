@@ -23,6 +23,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 export ADDITIONAL_LIBS = $(MACRO_LIB_FILES)
 export HOLD_SLACK_MARGIN = 20
 
+# The typical corner serves only the partitions' views, which sign-off reads
+# at the top.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
+
 # FLOORPLAN
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 -include $(FLOORPLAN_DIR)/outline.mk
