@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per run of the flow or the benches that decided something. Setup
+and hold are the worst slacks in ps. Placement runs have ideal clocks and
+estimated parasitics, so their hold is no verdict, and overflow is the global
+placer's final density overflow (routing overflow from global route). The
+SRAM Liberty is typical only, so every timing figure is an estimate.
+
+================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
+Run                Commit  Level            Stage       Setup WNS SS Setup TNS SS Hold FF   Overflow DRC   Area um2
+================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
+first_synthesis    13785ce fcu_tile         synthesis   n/a          n/a          n/a       n/a      n/a   3,567
+first_synthesis    13785ce fcu_link_select  synthesis   n/a          n/a          n/a       n/a      n/a   4,180
+first_synthesis    13785ce fcu_top          synthesis   n/a          n/a          n/a       n/a      n/a   548
+placement_1        13785ce fcu_tile         placed      +16.9 flow   0            not read  0.0998   n/a   3,899
+placement_1        13785ce fcu_link_select  placed      +91.7 flow   0            not read  0.0981   n/a   4,425
+placement_1        13785ce fcu_top          placed      -159.5 func  -26,600      not read  0.0996   n/a   43,422
+placement_2        48930a1 fcu_tile         placed      +178.7 func  0            -202.1    0.0998   n/a   3,899
+placement_2        48930a1 fcu_link_select  placed      +123.6 func  0            -201.3    0.0981   n/a   4,425
+placement_2        48930a1 fcu_top          placed      +176.7 func  0            -0.9      0.0996   n/a   43,422
+tile_route_trial   48930a1 fcu_tile         routed      not read     not read     not read  0 (GRT)  0     3,899
+================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
+
+Records:
+
+- First synthesis and the choice of LANES (first_synthesis.rst)
+- Placement of every level and the top's partition views (placement.rst)
+- Merge part-select in the netlist view (merge_part_select.rst)
+
+Areas of the partitions include their four RAMs. The top's area at placement
+includes its five partitions as blocks.
