@@ -217,9 +217,12 @@ Top
 The top holds a two-entry station at each tile's level output, at the receive
 input and at the broadcast output, and plain registers for the lookup
 request and result, since lookups have a fixed latency. Every top ready
-includes the registered ready of the partition behind it, so the top never
+includes the registered state of the partition behind it, so the top never
 accepts a transfer that a partition in reset or initialization could not
-take.
+take. The top's ``lookup_ready`` is u_link_select's registered ready. The
+receive station opens once u_link_select has shown ``rx_ready`` after a core
+reset, and its spare entry then absorbs the partition's own stalls; cells it
+holds during a refill are applied after the refill.
 
 The packer takes up to two tile beats a cycle, round-robin over the tiles,
 and builds one 128-bit cell with the first beat in slots 0 to 3 and the
@@ -239,24 +242,28 @@ and read data. A Murphi model checks the protocol (section Verification).
 Floorplan
 ---------
 
-First estimates, to be resized from the first synthesis to the planned
-utilization:
+The outlines come from the first synthesis. The core area is the cell area
+plus the scan swap, times 1.10 for tree and repair growth, plus the RAMs,
+over the planned utilization (runs/first_synthesis.rst):
 
-- fcu_tile is about 55 x 110 um. Depth pins are on the north edge, and the
-  level, ring, clock, reset, scan and node id pins on the south edge. The four
-  RAMs stand in a column along the east edge at mid height, unflipped, so
-  that their pins on the left edge face west into the lanes.
-- fcu_link_select is about 110 x 95 um. The RAMs stand two high along the
-  west edge, mirrored so their pins face east, and two high along the east
-  edge, unflipped. Each bank's lane sits beside its RAM's pins, and the lookup
+- fcu_tile is 65.232 x 127.44 um (core 63.072 x 125.28 um). Depth pins are
+  on the north edge, and the level, ring, clock, reset, scan and node id pins
+  on the south edge. The four RAMs stand in a column along the east edge at
+  mid height, unflipped, so that their pins on the left edge face west into
+  the lanes.
+- fcu_link_select is 103.248 x 89.64 um (core 101.088 x 87.48 um, just above
+  two stacked RAMs and their halos). The RAMs stand two high along the west
+  edge, mirrored so their pins face east, and two high along the east edge,
+  unflipped. Each bank's lane sits beside its RAM's pins, and the lookup
   select and weighted pick run up the centre. All signal pins are on the
   south edge.
-- fcu_top is about 260 x 225 um. The tiles stand in a row along the north edge
-  8 um apart, u_tile0 at the west. u_link_select stands at south centre, 8 um
-  below the tiles. No channel between partitions is wider than 10 um.
+- fcu_top is 301.104 x 241.38 um. The tiles stand in a row along the north
+  edge 7.776 um apart, u_tile0 at the west. u_link_select stands at south
+  centre, 8.1 um below the tiles. No channel between partitions is wider
+  than 10 um.
 - The process monitor keep-out is 38 x 38 um (30 um plus a 4 um halo) at
-  about x 15 to 53 and y 25 to 63. It has a placement blockage and routing
-  blockages on M1 to M6, so only M7 and above cross it.
+  x 15 to 53 and y 25 to 63. It has a placement blockage, routing blockages
+  on M1 to M6 and no rows, so only M7 and above cross it.
 
 Clock plan
 ----------
@@ -281,12 +288,45 @@ Partition port budgets
 
 Every partition port is registered at its pin, so a partition input sees a
 top register's clock-to-output and wire, offset by the arrival difference
-between the two branches. With 70 ps of branch and corner spread and 5% OCV
-the minimum input and output delays are about -100 ps, and each partition
-closes hold on its own pins. The tile's depth inputs see the top's 450 ps,
-the top's port buffer and the spread, about 570 ps at most. A script checks
-each partition's set of budgets against every placed context in the flat
-timing.
+between the two branches. Budgets count from the mean clock arrival at the
+partition's own registers, and are built from these terms:
+
+- S, 70 ps of branch and corner spread (30 ps between branches, 40 ps
+  between corners).
+- 5% OCV on the uncommon parts of two branches of about 450 ps, about 25 ps.
+- A top register's clock-to-output, about 60 ps at SS.
+- A route from a top station to a partition pin, up to 100 ps.
+- The top's port buffer and wire, about 50 ps where the partition sits right
+  behind the port.
+- A scan route across the die, about 150 ps.
+- R, 150 ps of spread on the ring tree, which has no arrival target: S plus
+  about 80 ps for the partition's own ring insertion.
+
+The minimum delays are -(S + OCV), about -95 ps, so -100 ps on core-clock
+pins, and -(R + OCV), about -175 ps, so -200 ps on ring-domain pins. Each
+partition therefore closes hold on its own pins.
+
+============================================= ========= ======== ======== ===========================
+Pins                                          Clock     Min ps   Max ps   Maximum from
+============================================= ========= ======== ======== ===========================
+tile ``depth_*``                              clk       -100     570      450 + 50 + 70
+tile ``level_*``, link select ``rx_valid``,   clk       -100     300      60 + 100 + 70 + 25
+``rx_cell``, ``lookup_valid``,
+``lookup_dest``, ``result_*``
+link select ``rx_ready``                      clk       -100     670      550 + 50 + 70
+link select ``lookup_ready``                  clk       -100     520      400 + 50 + 70
+``ring_in_*``, ``ring_out_*``, ``node_id``    ring_clk  -200     500      60 + 150 + 150 + 25
+core scan bits in func                        clk       -100     550      300 + 150 + 70
+ring scan bit in func                         ring_clk  -200     1800     1500 + 150 + 150
+every scan bit and both resets in shift       test clk  -100     3300     3000 + 150 + 150
+============================================= ========= ======== ======== ===========================
+
+``rx_ready`` and ``lookup_ready`` of u_link_select reach the top's ports
+through one gate and a buffer, so their budget is the top port's plus the
+buffer and the spread. The top's own scan ports carry 300 ps on core chains
+and 1,500 ps on its ring chain in func, the same 30% share of the period as
+in shift. A script is to check each partition's budgets against every placed
+context in the flat timing, once the levels are routed.
 
 Power plan
 ----------
