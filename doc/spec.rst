@@ -273,7 +273,11 @@ tree, aiming at about 150 ps of insertion at SS and 30 ps of skew. Tile clock
 nets use M4 and M5, link-select clock nets M5 and M6, and the top's M6 and
 M7. The top tree starts at the ``clk`` pin at south centre, and each branch
 is built to the arrival target minus its partition's insertion. The target
-arrival is about 450 ps at SS against the limit of 595 ps. u_tile0's branch
+arrival is about 450 ps at SS against the limit of 595 ps: about 150 ps inside
+a partition and 300 ps of top branch, which must cross the 241 um die and
+bend around the keep-out for u_tile0. The 145 ps left under the limit covers
+the 100 ps skew budget, so that the latest pin stays below 595 ps when the
+mean sits at 450 ps. u_tile0's branch
 bends around the keep-out, and the short branches (u_link_select and the
 south stations) get delay added to match.
 
