@@ -30,8 +30,9 @@ Findings
        ``lookup_ready`` is low in the cycle whose lookup would reach it. The
        specification states the rates with spread lookups and with lookups
        on one bank.
-     - Top bench run one_bank, link-select bench run one_bank, workload run
-       figures, update lane model (aging bound).
+     - Top bench run one_bank and link-select bench run one_bank, with lookups
+       held on one bank and on one destination, a bounded cell wait and every
+       update landed. Workload run figures. Update lane model (aging bound).
    * - R2
      - ``rx_ready`` was registered while a cell spent two cycles in the input
        register and mapping stage. After a long stall two cells arrive back
@@ -41,8 +42,10 @@ Findings
      - A two-entry skid buffer at the partition pin, from which a cell leaves
        only when every lane has room for both of its entries. The tile's
        depth input uses the same structure.
-     - Top bench run stall, link-select bench run skid, update lane model
-       (queue and skid buffer overflow checks).
+     - Top bench run stall, with cells held behind lookups on one bank and a
+       stalled broadcast output, then released and checked by lookups once
+       settled. Link-select bench run skid. Update lane model (queue and skid
+       buffer overflow checks).
    * - R3
      - The top stations raised ready about 2 cycles after reset while
        u_link_select initialized for about 260 cycles, so an early lookup
@@ -51,8 +54,8 @@ Findings
      - Every top ready includes the registered ready of the partition behind
        it. The lookup stations are plain registers and the top's
        ``lookup_ready`` comes from u_link_select.
-     - Top bench runs core_reset and reset_min, with a lookup and a cell in
-       the first cycle after each reset ends.
+     - Top bench runs core_reset and reset_min and link-select bench run init,
+       with a lookup and a cell waiting as a core reset ends.
    * - R4
      - Without framing, a ring reset drops the first two flits of a packet,
        the third is parsed as a header (0x4A13 reads as a write to u_tile0,
@@ -61,23 +64,25 @@ Findings
      - ``first`` marks the header on every hop, a node drops flits until it
        sees a header, and ``ring_in_ready`` is low during the top node's
        reset and for 8 ring cycles after.
-     - Top bench run ring_reset, with a header in each of the first three
-       ring cycles after the reset and a reset at each flit. Ring model.
+     - Top bench run ring_reset, with a header in each of the first 13 ring
+       cycles after a ring reset and a ring reset in each ring cycle of a
+       write. Top bench run reset_min. Ring model.
    * - R5
      - A stored level 5 has one bit flipped to 4. The reseed also gives 4,
        no change is seen, and the MACs keep level 5 while the depth stays
        steady.
      - medium
      - A read with bad parity always reports the reseeded level.
-     - Top bench run errors and tile bench run parity, one flipped bit in
-       each parity group.
+     - Top bench run errors and tile bench run parity, one flipped bit in each
+       parity group and a flipped level bit that the reseed gives back.
    * - R6
      - With LANES = 3 one lane owns two banks, so the refresh period is 256
        cycles and not 171.
      - medium
      - The RTL accepts LANES of 2 or 4 only.
-     - Refresh measurement at LANES = 4 in the workload run and at LANES = 2
-       in the tile bench.
+     - Workload run refresh figure (128 cycles at LANES = 4). The lanes script
+       (tests/lanes/run.sh) builds a short tile bench at LANES = 2 and 4 and
+       measures 256 and 128 cycles.
    * - R7
      - The level map reset to zero, so initialization wrote weight 0 into
        every field. After configuration the first cell gave one bundle a
@@ -96,15 +101,18 @@ Findings
      - None in the formula, which is the requirement's. k is limited to 0 to
        7, and the specification gives the shortfall bound of 2^(k-4) depth
        units for setting thresholds. It is listed as a known weakness.
-     - Top bench run large_k, a steady depth just above a threshold at
-       k = 7, checked against the reference model.
+     - Top bench run large_k, steady depths with thresholds at the stopping
+       point at k = 7 and k = 6, checked against the reference model.
    * - R9
      - The clock plan routed partition clock nets on M5 and M6, above
        fcu_tile's top routing layer M5.
      - high
      - Tile clock nets are routed on M4 and M5, and the 150 ps insertion
        target was derived for those layers.
-     - fcu_tile sign-off routing check and the CI routing-layer check.
+     - The CI floorplan check, which holds the tile's routing, pins and
+       supplies to M5 and its clock to M4 and M5 on the placed tile. Not
+       covered yet: fcu_tile's sign-off routing check, which needs the routed
+       layout.
    * - R10
      - Partition budgets copied from the top, with zero minimum delays, give
        about -71 ps of hold slack at FF from a top station into
@@ -115,8 +123,8 @@ Findings
      - Partition budgets are derived from the clock plan (minimum delays
        about -100 ps, tile depth maximum about 570 ps), and each station that
        faces a partition hangs on that partition's top clock branch.
-     - Flat timing script at FF with no hold violation, and the check of
-       each partition's budgets in every placed context.
+     - Not covered yet: the flat timing script and the check of each
+       partition's budgets in its placed contexts do not exist yet.
    * - R11
      - The top's 2.0% share of the static drop is used up before any logic,
        since a bump array fed at single bumps drops about 2.7% at
@@ -125,7 +133,8 @@ Findings
      - The limit is shared as 2.5% for the top and 0.5% for each partition.
        Each bump is modelled as its pad footprint on the straps, and
        u_link_select's drop is checked early with its workload power.
-     - Sign-off IR check at every level and the summed-drop script.
+     - Not covered yet: sign-off IR needs routed layouts, and the summed-drop
+       script does not exist yet.
    * - R12
      - The top's M7 straps and the tiles' M5 supply pins are both vertical,
        so they join only where a strap lies exactly over a pin, which the
@@ -133,8 +142,8 @@ Findings
      - medium to high
      - A macro grid of horizontal M6 straps over each tile joins the M5 pins
        to M7, at the cut pitch that the V6 spacing rule needs.
-     - Sign-off grid and macro checks at the top and the CI check for
-       unconnected supplies.
+     - Not covered yet: the sign-off grid and macro checks at the top need its
+       layout, and CI checks supply connections on fcu_tile only.
    * - S1
      - A queue reported level 3 before a core reset. After the reset its
        word holds level 0, and while the level stays 0 nothing is reported,
@@ -144,8 +153,8 @@ Findings
        inverted), so the first sample of every queue after a reset reports
        its level. Thresholds reset to all ones, so every queue reports level
        0 until it is configured.
-     - Top bench runs core_reset and reset_min, tile bench runs core_reset
-       and reset_sweep.
+     - Top bench runs core_reset and reset_min, tile bench runs core_reset and
+       reset_sweep.
    * - S2
      - A lookup is accepted at the top while ``lookup_ready`` is high, and
        the aging claim lowers ready before the lookup reaches the partition
@@ -156,8 +165,10 @@ Findings
        serves every valid at its pin, and reserved port slots are counted
        from acceptance at the top port.
      - Top bench run one_bank (result exactly 8 cycles after every accepted
-       lookup). Update lane model, which fails when the slots are counted
-       from the partition pin.
+       lookup, lookups accepted in the cycle before ``lookup_ready`` falls).
+       Link-select bench run one_bank (lookups at the pin while
+       ``lookup_ready`` is low are served). Update lane model, which fails when
+       the slots are counted from the partition pin.
    * - S3
      - An update reads a word, a REFILL then writes that word, and the update
        writes back its merged copy of the old word, undoing the refill in the
@@ -175,7 +186,7 @@ Findings
      - Open. A capture-mode hold check (``test_mode`` 1, ``scan_en`` 0) is
        needed per partition and flat, with an arrival target for the ring
        tree in test mode. It is planned with the clock tree work.
-     - None yet.
+     - Not covered yet: no constraint mode times scan capture.
    * - M1
      - Two cells of one group for different bundles reach the lane back to
        back, after a stall or behind lookups on the bank. The first cell's
@@ -186,11 +197,14 @@ Findings
      - The merge also compares the write made at the edge that loaded the
        read register. Both compares are reachable, and the compare set never
        holds two writes of one word.
-     - Update lane model. Link-select bench case: two cells of group g for
-       bundles 0 and 1 on consecutive cycles at the partition pin, with no
-       lookups. Words 2g and 2g+1 of every bank must end with both new
-       weights. Top bench run stall, when the receive station releases such
-       a pair back to back.
+     - Update lane model. Link-select bench run latency: two cells of group g
+       for bundles 0 and 1, one to four cycles apart at the partition pin with
+       no lookups, and back to back behind lookups on each bank. Words 2g and
+       2g+1 of every bank are checked by lookups once settled. Top bench run
+       stall, with cells in pairs of one group for two bundles, held and
+       released back to back. In the RTL a lane reads only with no write
+       pending and no merge in progress, so these cases pass without reaching
+       either compare.
    * - M2
      - A core reset clears the core's read data register after the node has
        seen the acknowledge, and the node returns status ok with the reset
@@ -198,10 +212,9 @@ Findings
      - medium
      - The read data and error register in the core has no reset and changes
        only at an access. Only the acknowledge is cleared.
-     - Ring model. Top bench case in run core_reset: write a known value to
-       SCRATCH, read it back with ``rst_n`` asserted in each ``clk`` cycle of
-       the handshake. The read returns ok with that value or error, never ok
-       with another value.
+     - Ring model. Top bench run core_reset: a SCRATCH read with ``rst_n``
+       asserted in each ``clk`` cycle from its header to its return. It returns
+       ok with the written value or error with its data unchanged.
    * - M3
      - A node raises its request while its synchronized acknowledge is still
        high from its previous access, and returns that access's read data
@@ -217,10 +230,11 @@ Findings
      - medium
      - The request's operation, address and write data registers have no
        reset and change only when a request is raised.
-     - Ring model. Top bench case in run ring_reset: ``ring_rst_n`` asserted
-       in each ring cycle of a THRESHOLD write to u_tile0. Afterwards the
-       register holds the old or the new value and no other register has
-       changed.
+     - Ring model. Top bench run ring_reset: ``ring_rst_n`` at 8 cycles
+       asserted in each ring cycle of a THRESHOLD write to u_tile0, after which
+       the register holds the old or the new value and its neighbours are
+       unchanged. The core takes a request within four ``clk`` cycles, before
+       the next ring edge, so the bench does not reach the model's case.
    * - M5
      - If a core's ready flag rises before its node has seen it low, dropped
        the request and the core has seen the request fall, the core serves
@@ -232,8 +246,8 @@ Findings
        cycles for the core to see it, about 23 ns. The top node, which has
        no memory to initialize, is the tightest case.
      - Ring model, with the reset length as its precondition. Top bench run
-       reset_min, ``rst_n`` at 32 cycles in each ring cycle of a handshake to
-       the top node.
+       reset_min, ``rst_n`` at 32 cycles in each ring cycle of a write to the
+       top node's SCRATCH, which must then read 0.
    * - M6
      - A ring reset that ends before every core has seen its request fall and
        dropped its acknowledge lets a core serve the lost packet after
@@ -242,7 +256,8 @@ Findings
      - None in logic. The 8-cycle minimum of ``ring_rst_n`` (40 ns) covers
        the 3 ``clk`` cycles that the core needs.
      - Ring model, with the reset length as its precondition. Top bench run
-       reset_min, ``ring_rst_n`` at 8 cycles at each flit of a write.
+       reset_min, ``ring_rst_n`` at 8 cycles in each ring cycle of a write, and
+       run ring_reset for a THRESHOLD write to u_tile0.
    * - M7
      - A node cannot tell whether its acknowledge arrived before a core
        reset. When it sees the acknowledge first, the packet returns ok with
@@ -250,7 +265,8 @@ Findings
      - low
      - The specification lists status ok with the completed access as a
        third outcome of a core reset during an access.
-     - Ring model. Run core_reset accepts ok with correct data or error.
+     - Ring model. Top bench run core_reset, whose SCRATCH read sweep sees both
+       ok with the written value and error.
    * - M8
      - A master that keeps offering its flit across a ring reset delivers a
        data flit before any header once ``ring_in_ready`` rises, and flits of
@@ -260,7 +276,8 @@ Findings
      - The master withdraws ``ring_in_valid`` when it asserts
        ``ring_rst_n`` and ignores ``ring_out`` flits until ``ring_in_ready``
        rises. The top node takes a flit only while ``ring_in_ready`` is high.
-     - Ring model. Top bench run ring_reset.
+     - Ring model. Top bench run ring_reset, with flits offered across ring
+       resets and a header waiting as one ends.
 
 Model runs
 ----------

@@ -153,14 +153,16 @@ takes the newest data, all in one cycle, so the lane never writes back a
 stale copy. The compare includes the write made at the edge that opens the
 merge cycle.
 
-Note that both compares are needed. Two cells of one group for different
-bundles can reach a lane back to back, after a stall or behind lookups on
-the bank, and then the first cell's write of word 2g lands at the edge that
-loads the second cell's read of 2g. That write is neither in the read data
-nor still pending, so without the compare of the last write the second write
-would restore the first bundle's old weight. The update lane model finds this
-case when either compare is removed. The compare set never holds two writes
-of one word, so a one-hot select is enough.
+Note that the update lane model, which follows the plan's schedule with up to
+three reads in flight, needs both compares: two cells of one group for
+different bundles reaching a lane back to back make the first cell's write of
+word 2g land at the edge that loads the second cell's read of 2g. This RTL
+issues a read only when no write is pending and no merge is in progress, and
+its consecutive entries alternate between words 2g and 2g+1, so the compares
+never match here. They are kept, so that the one-cycle merge stays correct if
+the read schedule is tightened, and the link-select bench drives the model's
+case at the pins (run latency). The compare set never holds two writes of
+one word, so a one-hot select is enough.
 
 Each lane counts the consecutive edges it has lost to lookups. A lookup
 accepted at the top after ``lookup_ready`` was registered at edge e reads at

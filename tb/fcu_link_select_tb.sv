@@ -256,6 +256,7 @@ module fcu_link_select_tb;
   bit          refill_active = 1'b0;
   bit          refill_seen = 1'b0;
   longint      last_rx_accept = -100000;
+  longint      previous_rx_accept = -100000;
   longint      first_rx_accept_measured = 0;
   longint      rx_measured = 0;
   bit          measure_rx = 1'b0;
@@ -329,6 +330,7 @@ module fcu_link_select_tb;
       if (refill_active && !refill_seen && lookup_low_run >= 2) report_error("cell accepted while the refill holds the readies low");
       model_cell(rx_cell, cycle);
       cells_accepted++;
+      previous_rx_accept = last_rx_accept;
       last_rx_accept = cycle;
       if (measure_rx) begin
         if (rx_measured == 0) first_rx_accept_measured = cycle;
@@ -1056,6 +1058,52 @@ module fcu_link_select_tb;
     settle();
     lookup_list.delete();
     sweep_lookups();
+
+    // Two cells of one group for bundles 0 and 1, alone and behind lookups on one bank
+    write_level_map(32'h 1357_9BD0);
+    refill();
+    lookup_mode = LOOKUP_OFF;
+    for (int gap = 1; gap <= 4; gap++) merge_pair(96 + gap - 1, gap, 20);
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int load = 0; load < 3; load++) begin
+        lookup_mode = LOOKUP_BANK;
+        lookup_fixed = 10'(bank);
+        lookup_percent = 40 + 30 * load;
+        repeat (10 + 7 * load) @(negedge clk);
+        merge_pair(100 + 3 * bank + load, 1, 120);
+      end
+    end
+    lookup_percent = 100;
+    settle();
+
+    // Several lookups of every destination, so that a lost weight changes some pick
+    for (int round = 0; round < 6; round++) begin
+      for (int group = 96; group < 112; group++) begin
+        for (int index = 0; index < 8; index++) lookup_list.push_back(10'(8 * group + index));
+      end
+    end
+    lookup_mode = LOOKUP_LIST;
+    wait_lookup_list();
+    lookup_mode = LOOKUP_OFF;
+    cell_interval = 8;
+  endtask
+
+  // Words start at weight 0, and every level of the pair maps to a nonzero weight.
+  task automatic merge_pair(input int group, input int gap, input int quiet_cycles);
+    logic [23:0] levels [2];
+
+    for (int order = 0; order < 2; order++) begin
+      for (int index = 0; index < 8; index++) levels[order][3*index +: 3] = 3'(1 + random_below(7));
+    end
+    cell_interval = gap;
+    cell_pending.push_back(make_cell(0, group, levels[0]));
+    cell_pending.push_back(make_cell(1, group, levels[1]));
+    wait_cells_sent();
+    if (last_rx_accept - previous_rx_accept != gap) begin
+      report_error($sformatf("cells of group %0d accepted %0d cycles apart, not %0d", group,
+                             last_rx_accept - previous_rx_accept, gap));
+    end
+    repeat (quiet_cycles) @(negedge clk);
   endtask
 
   // LOOKUPS HELD ON ONE BANK AND ON ONE DESTINATION RUN
@@ -1181,6 +1229,8 @@ module fcu_link_select_tb;
 
   // REFILL RUN
   task automatic test_refill();
+    longint start;
+
     // Refill with updates pending, a cell waiting during it, lookups straight after
     write_level_map(32'h 1234_5677);
     send_cells(60, 0, 128, 16);
@@ -1235,6 +1285,27 @@ module fcu_link_select_tb;
     settle();
     sweep_lookups();
     expect_read(ADDRESS_LFSR);
+
+    // A ring reset cuts a running refill, which still completes, and the next
+    // access waits for it
+    write_level_map(32'h 0000_0005);
+    settle();
+    refill_seen = 1'b0;
+    refill_active = 1'b1;
+    ring_send_packet({OP_COMMAND, NODE_ID, STATUS_SENT, COMMAND_REFILL}, 32'h0, 3);
+    start = cycle;
+    while ((rx_ready || lookup_ready) && cycle < start + 500) @(negedge clk);
+    if (rx_ready || lookup_ready) report_error("the refill did not start");
+    repeat (60) @(negedge clk);
+    ring_reset(8);
+    ring_settle();
+    expect_read(ADDRESS_LEVEL_MAP);
+    if (!refill_seen) report_error("a read after the cut refill returned before the refill ended");
+    repeat (20) @(negedge clk);
+    refill_active = 1'b0;
+    settle();
+    sweep_lookups();
+    expect_read(ADDRESS_STATUS);
   endtask
 
   // CORE RESET IN MID TRAFFIC RUN

@@ -124,6 +124,8 @@ module fcu_top_tb;
   int          bcast_percent;
   logic [16:0] ring_flits [$];                  // {first, data}
   bit          ring_taken;
+  int          ring_gap_limit;                  // idle ring cycles after a flit, at most
+  int          ring_gap_left;
 
   // Background traffic
   bit          traffic_on;
@@ -186,6 +188,7 @@ module fcu_top_tb;
   longint      lookup_ready_samples;
   longint      depth_stall_cycles;
   longint      rx_accepted;
+  int          released_with_traffic;           // core resets that ended with a cell and a lookup waiting
 
   // Measurement window
   longint      measure_start;
@@ -852,6 +855,10 @@ module fcu_top_tb;
       return;
     end
 
+    if (cycle == core_rise_cycle + 1 && rx_valid && lookup_valid) begin
+      released_with_traffic++;
+    end
+
     sample_readies();
     if (core_held_in_reset() || !rst_n) begin
       return;
@@ -1000,11 +1007,16 @@ module fcu_top_tb;
   endfunction
 
   function automatic void drive_ring();
+    if (ring_taken && ring_gap_limit > 0) begin
+      ring_gap_left = int'(random_below(ring_gap_limit + 1));
+    end
     if (!ring_in_valid || ring_taken) begin
       ring_taken    = 1'b0;
       ring_in_valid = 1'b0;
       ring_in_first = 1'b0;
-      if (ring_flits.size() > 0) begin
+      if (ring_gap_left > 0) begin
+        ring_gap_left--;
+      end else if (ring_flits.size() > 0) begin
         ring_in_valid = 1'b1;
         ring_in_first = ring_flits[0][16];
         ring_in_data  = ring_flits[0][15:0];
@@ -1779,6 +1791,69 @@ module fcu_top_tb;
     drain(2000);
     check_configuration();
     check_counters();
+    scratch_read_sweep();
+  endtask
+
+  // A SCRATCH read with rst_n asserted in each clk cycle from its header to its
+  // return. The read returns ok with the written value, or error with its data
+  // flits unchanged.
+  task automatic scratch_read_sweep();
+    packet_t     returned;
+    bit          lost;
+    logic [31:0] value;
+    longint      header_cycle;
+    longint      return_cycle;
+    int          ok_count;
+    int          error_count;
+
+    ok_count    = 0;
+    error_count = 0;
+    for (int delay = 0; delay < 200; delay++) begin
+      value = xorshift(32'(delay) * 32'h9E37_79B9 + 32'h5C4A_7C11);
+      ring_write(0, 2, value);
+      return_cycle = -1;
+      fork
+        begin
+          ring_access(make_header(OP_READ, 3'd0, 9'h002), ~value, EXPECT_OK_OR_ERROR, returned, lost);
+          return_cycle = cycle;
+        end
+        begin
+          wait (ring_in_valid && ring_in_first && ring_in_ready);
+          @(ring_sampled);
+          header_cycle = cycle;
+          while (cycle < header_cycle + delay) begin
+            @(core_sampled);
+          end
+          core_reset_pulse(32);
+        end
+      join
+
+      if (!lost && returned.header[10:9] == STATUS_OK) begin
+        ok_count++;
+        if (returned.data != value) begin
+          fail($sformatf("SCRATCH read with the core reset %0d cycles after its header returned ok with %h, written %h",
+                         delay, returned.data, value));
+        end
+      end else if (!lost) begin
+        error_count++;
+        if (returned.data != ~value) begin
+          fail($sformatf("SCRATCH read failed by a core reset returned data %h, sent %h", returned.data, ~value));
+        end
+      end
+      wait (rst_n);
+      wait_core_ready();
+      wait_ring_cycles(4);
+      ring_read(0, 2);
+
+      // The packet was back before the reset started, so later starts change nothing
+      if (return_cycle >= 0 && return_cycle < core_fall_cycle) begin
+        break;
+      end
+    end
+    $display("core_reset: SCRATCH read swept over its handshake, %0d ok and %0d error", ok_count, error_count);
+    if (ok_count == 0 || error_count == 0) begin
+      fail("the SCRATCH read sweep did not reach both outcomes");
+    end
   endtask
 
   // RUN: RING RESET ALONE
@@ -1816,6 +1891,7 @@ module fcu_top_tb;
       tile_thresholds[2][7][20*6 +: 20] = value[19:0];
     end
     check_configuration();
+    threshold_write_sweep();
 
     // A header in each of the first ring cycles after the reset
     for (int offset = 0; offset <= 12; offset++) begin
@@ -1839,6 +1915,72 @@ module fcu_top_tb;
     check_configuration();
     quiesce(5000);
     check_counters();
+  endtask
+
+  // A THRESHOLD write to u_tile0 with a minimum ring reset started in each ring cycle
+  // from its header to its return. The register then holds the old or the new value,
+  // and its neighbours keep theirs.
+  task automatic threshold_write_sweep();
+    localparam int ADDRESS = 'h13B;             // priority 7, threshold 3
+    packet_t     returned;
+    bit          lost;
+    int          span;
+    longint      started;
+    logic [31:0] value;
+    logic [19:0] written;
+    logic [19:0] previous;
+    int          kept;
+    int          landed;
+
+    for (int i = 0; i < 8; i++) begin
+      ring_write(1, 'h138 + i, 32'('h0F00 + 16 * i));
+    end
+    ring_longest_packet = 0;
+    ring_read(1, ADDRESS);
+    span = int'(ring_longest_packet) + 2;
+
+    kept   = 0;
+    landed = 0;
+    for (int offset = 0; offset <= span; offset++) begin
+      previous = tile_thresholds[0][7][20*3 +: 20];
+      written  = 20'(xorshift(32'(offset) + 32'h00A5_1F00));
+      fork
+        ring_access(make_header(OP_WRITE, 3'd1, 9'(ADDRESS)), {12'b0, written}, EXPECT_LOST_OR_ANY, returned, lost);
+        begin
+          wait (ring_in_valid && ring_in_first);
+          @(ring_sampled);
+          started = ring_cycle;
+          while (ring_cycle < started + offset) begin
+            @(ring_sampled);
+          end
+          ring_reset_pulse(8);
+        end
+      join
+      wait_ring_ready();
+
+      ring_read_value(1, ADDRESS, value);
+      if (value[19:0] == written && written != previous) begin
+        landed++;
+      end else if (value[19:0] == previous) begin
+        kept++;
+      end else begin
+        fail($sformatf("THRESHOLD reads %h after a ring reset %0d ring cycles into a write of %h over %h",
+                       value, offset, written, previous));
+      end
+      tile_thresholds[0][7][20*3 +: 20] = value[19:0];
+      ring_read(1, ADDRESS - 1);
+      ring_read(1, ADDRESS + 1);
+      ring_read(1, 'h13F);
+      ring_read(1, 'h100);
+    end
+    for (int i = 0; i < 8; i++) begin
+      ring_read(1, 'h138 + i);
+    end
+    $display("ring_reset: THRESHOLD write cut in each of %0d ring cycles, %0d kept the old value and %0d the new",
+             span + 1, kept, landed);
+    if (kept == 0 || landed == 0) begin
+      fail("the THRESHOLD write sweep did not reach both outcomes");
+    end
   endtask
 
   // RUN: MINIMUM RESETS
@@ -1870,9 +2012,11 @@ module fcu_top_tb;
     span = int'(ring_longest_packet) + 2;
     $display("reset_min: a packet takes %0d ring cycles", span - 2);
 
-    for (int kind = 0; kind < 3; kind++) begin
+    // Kinds: ring reset, core reset, both, then a core reset on every write to the top
+    // node, whose handshake is the tightest for the core reset length.
+    for (int kind = 0; kind < 4; kind++) begin
       for (int offset = 0; offset <= span; offset++) begin
-        node    = (offset + kind) % 6;
+        node    = kind == 3 ? 0 : (offset + kind) % 6;
         address = node == 0 ? 2 : node == 5 ? 1 : 'h100 + 8 * 7 + (offset % 8);
         data    = {16'(random_below(65536)), 16'(random_below(65536))};
         t       = node - 1;
@@ -1891,7 +2035,7 @@ module fcu_top_tb;
         header = make_header(OP_WRITE, 3'(node), 9'(address));
 
         fork
-          ring_access(header, data, kind == 1 ? EXPECT_OK_OR_ERROR : EXPECT_LOST_OR_ANY, returned, lost);
+          ring_access(header, data, kind == 1 || kind == 3 ? EXPECT_OK_OR_ERROR : EXPECT_LOST_OR_ANY, returned, lost);
           begin
             wait (ring_in_valid && ring_in_first);
             @(ring_sampled);
@@ -1900,8 +2044,8 @@ module fcu_top_tb;
               @(ring_sampled);
             end
             case (kind)
-              0: ring_reset_pulse(8);
-              1: core_reset_pulse(32);
+              0:       ring_reset_pulse(8);
+              1, 3:    core_reset_pulse(32);
               default: begin
                 fork
                   ring_reset_pulse(8);
@@ -1948,6 +2092,10 @@ module fcu_top_tb;
     check_configuration();
     quiesce(5000);
     check_counters();
+    $display("reset_min: %0d core resets ended with a cell and a lookup waiting", released_with_traffic);
+    if (released_with_traffic == 0) begin
+      fail("no core reset ended with a cell and a lookup waiting");
+    end
   endtask
 
   // RUN: ERRORS
@@ -1968,7 +2116,8 @@ module fcu_top_tb;
 
     update_window = WINDOW_QUIET;
 
-    // Register map, status codes and data against the model
+    // Register map, status codes and data against the model, with gaps between flits
+    ring_gap_limit  = 3;
     ring_vectors[0] = '0;
     $readmemh({CASES, "ring_vectors.hex"}, ring_vectors);
     count = int'(ring_vectors[0]);
@@ -1997,6 +2146,7 @@ module fcu_top_tb;
         refill_armed = 1'b0;
       end
     end
+    ring_gap_limit = 0;
 
     // Samples in the wrong slot are dropped and counted
     enable_all(1'b1);
@@ -2121,8 +2271,9 @@ module fcu_top_tb;
 
   // RUN: STALL AND RELEASE
 
-  // Every cell goes to its own group with one bundle from the half that dest[3:0] never
-  // takes there, so after the release each destination must pick exactly that bundle.
+  // Cells go in pairs, each pair to its own group with one bundle from each half, so
+  // that the receive station also releases two cells of one group back to back. Every
+  // level maps to a nonzero weight over words of weight 0.
   task automatic run_stall();
     localparam int CELLS = 120;
     int     bundle;
@@ -2147,7 +2298,7 @@ module fcu_top_tb;
       for (int i = 0; i < 8; i++) begin
         levels[3*i +: 3] = 3'(1 + random_below(7));
       end
-      rx_queue.push_back(make_cell(bundle, c, levels));
+      rx_queue.push_back(make_cell(bundle, c / 2, levels));
     end
     for (int i = 0; i < 1000; i++) begin
       lookup_queue.push_back(random_dest());
@@ -2182,11 +2333,12 @@ module fcu_top_tb;
     bcast_mode    = 1;
     drain(20000);
 
-    // Every cell landed
+    // Every cell landed, checked once no update can still be in flight
     traffic_bank = -1;
-    for (int c = 0; c < CELLS; c++) begin
-      for (int i = 0; i < 8; i++) begin
-        lookup_queue.push_back(10'(8 * c + i));
+    wait_cycles(int'(WINDOW_HEAVY) + 20);
+    for (int round = 0; round < 3; round++) begin
+      for (int d = 0; d < 8 * CELLS / 2; d++) begin
+        lookup_queue.push_back(10'(d));
       end
     end
     drain(5000);
@@ -2411,6 +2563,8 @@ module fcu_top_tb;
     bcast_mode        = 1;
     bcast_percent     = 100;
     ring_taken        = 1'b0;
+    ring_gap_limit    = 0;
+    ring_gap_left     = 0;
     ring_loop_done    = 1'b1;
     ring_present_now  = 1'b0;
     traffic_on        = 1'b0;
@@ -2435,6 +2589,7 @@ module fcu_top_tb;
     lookup_ready_samples = 0;
     depth_stall_cycles   = 0;
     rx_accepted          = 0;
+    released_with_traffic = 0;
     measure_start        = 64'h7FFF_FFFF_FFFF;
     measure_end          = 0;
     measure_depth_count  = '{default: 0};
