@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_SCRIPTS = flow/floorplan.py flow/scan_replace.tcl flow/scan_stitch.tcl flow/write_view.tcl \
 	flow/layout_picture.py flow/check_floorplan.py
 
-.PHONY: all model bench ci ci-flow xcheck scan-flush place $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) FORCE
+.PHONY: all model bench ci ci-flow xcheck lanes scan-flush place $(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) FORCE
 
 all: place
 
@@ -33,6 +33,9 @@ bench:
 
 xcheck:
 	tests/xcheck/run.sh
+
+lanes:
+	tests/lanes/run.sh
 
 scan-flush:
 	for level in $(LEVELS); do python3 tests/scan/flush.py $$level || exit 1; done

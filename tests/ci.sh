@@ -64,8 +64,9 @@ start early_fcu_link_select early_level fcu_link_select
 start early_fcu_top early_level fcu_top -D tile_views=build/ci/no_views -D link_select_views=build/ci/no_views
 start model_self_test python3 model/fcu_model.py --self-test
 start xcheck tests/xcheck/run.sh --work build/ci/xcheck
+start lanes tests/lanes/run.sh
 
-for name in lock model_self_test xcheck bench_fcu_tile bench_fcu_link_select bench_fcu_top \
+for name in lock model_self_test xcheck lanes bench_fcu_tile bench_fcu_link_select bench_fcu_top \
             early_fcu_link_select early_fcu_top flow_fcu_tile; do
   finish "$name"
 done

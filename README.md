@@ -62,6 +62,7 @@ Python 3, and rumur from Debian for the protocol models. Build results go to
 | `make bench` | Benches, coverage and mutants of every level through `signoff` |
 | `make model` | The two Murphi models (outside CI, about a minute each) |
 | `make xcheck` | Four-state reset check in Icarus |
+| `make lanes` | Refresh period of a tile at LANES = 2 and 4 |
 | `make scan-flush` | Shifts a pattern through every scan chain of the placed netlists |
 
 `NUM_CORES` sets the thread count of every flow run (default 4).
@@ -96,10 +97,17 @@ weaknesses and open checks:
   tile, so two tile mutants that change only the flag cannot be caught at the
   ports. A third inverts the reset value of a lane's entry valid, which the
   initialization overwrites.
-- At the top, a mutant of the ring core access's pending term in u_tile0 and
-  one holding u_tile3's ring ``out_valid`` at 1 survive: the ring's framing
-  drops the stray flits. In fcu_link_select a clock inversion at one queue
-  entry's clock gate survives, since zero-delay simulation cannot show it.
+- At the top, a mutant of the ring core access's pending term in u_tile0
+  survives: it differs only when a request rises while an idle tile core is
+  not ready, which legal reset lengths exclude. In fcu_link_select a clock
+  inversion at one queue entry's clock gate survives, since the entry then
+  loads the same data half a cycle early.
+- The update lane's forwarding compares never match in this RTL, which reads
+  only when no write is pending and no merge is in progress. They are kept
+  for the one-cycle merge of the plan (specification, section Link-selection
+  partition).
+- A ring reset cannot cut a core access at this clock ratio (design review
+  M4), since the core takes a request within 4 ``clk`` cycles.
 - With k = 7 a rising average stops up to 8 depth units short of a steady
   depth. This follows from the required formula (specification, section
   Congestion tile).
