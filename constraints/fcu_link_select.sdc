@@ -64,12 +64,10 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # RECEIVED CELLS
-# Cells come from the top's receive station. rx_ready also reaches the top's
-# rx_ready pin through one gate, so it carries the top's 550 ps budget, the
-# gate and wire, and the clock spread.
+# Cells come from the top's receive station, and rx_ready ends there too.
 set_input_delay {*}$core -max 300 [get_ports {rx_valid rx_cell[*]}]
 set_input_delay {*}$core -min -100 [get_ports {rx_valid rx_cell[*]}]
-set_output_delay {*}$core -max 670 [get_ports rx_ready]
+set_output_delay {*}$core -max 300 [get_ports rx_ready]
 set_output_delay {*}$core -min -100 [get_ports rx_ready]
 
 # LOOKUPS

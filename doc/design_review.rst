@@ -107,10 +107,10 @@ Findings
      - The clock plan routed partition clock nets on M5 and M6, above
        fcu_tile's top routing layer M5.
      - high
-     - Tile clock nets are routed on M4 and M5, and the 150 ps insertion
-       target was derived for those layers.
-     - The CI floorplan check, which holds the tile's routing, pins and
-       supplies to M5 and its clock to M4 and M5 on the placed tile. Not
+     - Tile clock nets are routed on M4 and M5.
+     - The CI floorplan check, which holds the tile's routing, pin and
+       supply layer settings to M5 and its clock layer settings to M4 and
+       M5. Not
        covered yet: fcu_tile's sign-off routing check, which needs the routed
        layout.
    * - R10
@@ -128,7 +128,8 @@ Findings
    * - R11
      - The top's 2.0% share of the static drop is used up before any logic,
        since a bump array fed at single bumps drops about 2.7% at
-       1.6 W/mm2 and u_link_select's RAMs alone draw about 1.5 W/mm2.
+       1.6 W/mm2 (sign-off command's notes on ASAP7) and u_link_select's
+       RAMs alone draw about 1.7 W/mm2 over its built outline.
      - high (estimate)
      - The limit is shared as 2.5% for the top and 0.5% for each partition.
        Each bump is modelled as its pad footprint on the straps, and
@@ -195,8 +196,9 @@ Findings
        the second write restores the first bundle's old weight.
      - high
      - The merge also compares the write made at the edge that loaded the
-       read register. Both compares are reachable, and the compare set never
-       holds two writes of one word.
+       read register. Both compares are reachable in the model's schedule.
+       In this RTL, which reads only when no write is pending and no merge is
+       in progress, neither compare matches.
      - Update lane model. Link-select bench run latency: two cells of group g
        for bundles 0 and 1, one to four cycles apart at the partition pin with
        no lookups, and back to back behind lookups on each bank. Words 2g and
@@ -275,14 +277,16 @@ Findings
      - low
      - The master withdraws ``ring_in_valid`` when it asserts
        ``ring_rst_n`` and ignores ``ring_out`` flits until ``ring_in_ready``
-       rises. The top node takes a flit only while ``ring_in_ready`` is high.
+       rises, and offers no flit while ``ring_in_ready`` is low, because the
+       top's entry register takes every flit offered outside its reset.
      - Ring model. Top bench run ring_reset, with flits offered across ring
        resets and a header waiting as one ends.
 
 Model runs
 ----------
 
-Both models are checked exhaustively by rumur with two threads. The ring
+Both models are checked exhaustively by rumur with two threads (``make
+model``, commit 3548360, repeated at 3f40c37 with the same state counts). The ring
 model has two nodes and the return register, and the update lane model has
 one bank with its 8-entry queue and 16-cycle aging limit over two words of
 two fields. Each model states in its own text what it leaves out.
@@ -290,7 +294,7 @@ two fields. Each model states in its own text what it leaves out.
 ============ ========= ========= ==============================================
 Model        States    Time      Checks
 ============ ========= ========= ==============================================
-ring         2,325,664 36 s      ownership, data, flit order, unexpected
+ring         2,325,664 30-36 s   ownership, data, flit order, unexpected
                                  flits, recovery without further resets
 update_lane  1,901,592 21 s      newest value at every write and after drain,
                                  queue and skid overflow, aging bound,

@@ -17,7 +17,7 @@ Port             Dir   Description
 ``rst_n``        in    Core reset, active low, asynchronous at the port
 ``ring_clk``     in    Ring clock, 200 MHz, asynchronous to ``clk``
 ``ring_rst_n``   in    Ring reset, active low, asynchronous at the port
-``test_mode``    in    1 in every test mode; 0 in functional operation
+``test_mode``    in    1 in every test mode, 0 in functional operation
 ``scan_en``      in    Scan shift enable
 ================ ===== ==========================================================
 
@@ -37,7 +37,9 @@ The derivation is in the specification, section Resets.
 Core reset alone (``rst_n`` low, ring running):
 
 - Every core pipeline, station, queue, counter and configuration register
-  returns to its reset value. Levels and weights in transit are lost.
+  returns to its reset value. Levels and weights in transit are lost, and a
+  lookup accepted in the last cycles before the synchronized reset gets no
+  result.
 - Every ready of the core domain is low from the synchronized reset until the
   instance has initialized its memories (64 cycles in a tile, 256 in the
   link-selection partition, plus a few cycles of pipeline).
@@ -148,8 +150,10 @@ Port                  Dir   Width  Description
 ===================== ===== ====== ==========================================
 
 Every partition input and output is registered at its pin inside the
-partition, except ``clk``, ``ring_clk``, the resets, ``test_mode``,
-``scan_en`` and ``node_id``.
+partition, or for a handshake signal is one gate from a register, except
+``clk``, ``ring_clk``, the resets, ``test_mode``, ``scan_en`` and
+``node_id``. The tile's ``level_ready`` drives its output buffer's pop
+directly, and u_link_select's ``rx_ready`` is the AND of two registers.
 
 Depth reports
 -------------
@@ -217,8 +221,9 @@ any of its slots is marked changed, and none otherwise. A slot that is not
 changed is all zero. Level beats leave in the order of their depth beats.
 While ``level_ready`` is low the tile stops and ``depth_ready`` falls.
 
-With LANES = 2 the same holds; each lane serves two banks and the tile accepts
-a beat at most every fourth cycle.
+With LANES = 2 the same holds. Each lane serves two banks, so the tile
+sustains one beat every four cycles, although its skid buffer can still take
+two beats two cycles apart.
 
 Broadcast cells
 ---------------
@@ -230,11 +235,11 @@ round-robin. The first beat fills slots 0 to 3 and the second slots 4 to 7.
 Slot i of a beat maps to slot i (or 4+i) with valid = changed. A slot with
 valid = 0 is all zero, tile bits included, and a cell is only sent with at
 least one valid slot. The first beat is taken from the first waiting tile at
-or after the round-robin pointer, and the pointer then moves to the tile after
-the last one served.
+or after the round-robin pointer, the second from the next waiting tile after
+that, and the pointer then moves to the tile after the last one served.
 
-Ordering: the levels of one queue of one tile leave in the order in which that
-tile reported them. The order between tiles is free. No level beat is lost or
+The levels of one queue of one tile leave in the order in which that tile
+reported them. The order between tiles is free. No level beat is lost or
 duplicated, whatever ``bcast_ready`` does.
 
 Received cells and weights
@@ -243,21 +248,27 @@ Received cells and weights
 ``rx_cell`` = {reserved[4:0], bundle[3:0], group[6:0], level7[2:0] ..
 level0[2:0]}, so level i is ``rx_cell[3i+2:3i]`` and applies to destination
 8 x group + i, bundle ``bundle``. Reserved bits are ignored. Cells may arrive
-at most one every 8 cycles; faster senders are held off by ``rx_ready``.
+at most one every 8 cycles, and faster senders are held off by ``rx_ready``.
+
+After a core reset the top's ``rx_ready`` stays low until u_link_select has
+raised its own ``rx_ready`` once. From then on it follows the top's two-entry
+receive station alone, so during a REFILL the top still takes up to two cells
+and applies them after the refill.
 
 Each level is mapped through ``LEVEL_MAP`` to a 4-bit weight, and that weight
 replaces the field of its bundle in the destination's word. Weights sit in
 four banks of 256 words: bank dest[1:0], word dest[9:2], bundle b in bits
 [4b+3:4b].
 
-- Two updates of one field are applied in acceptance order; the later one
-  wins. Updates of other fields of the same word never undo each other.
+- Two updates of one field are applied in acceptance order, and the later
+  one wins. Updates of other fields of the same word never undo each other.
 - The level map is applied when the cell leaves the input skid buffer. A cell
   already past that point keeps the weights of the map it was mapped with.
 - Latency: with no lookup on the banks concerned, every level of a cell
   accepted at the top port at edge n is written by edge n + 10 (n + 5 in the
   current implementation). With lookups on the same bank each port operation
-  of the lane waits at most 17 cycles (aging rule below). A field update then
+  of the lane waits at most 16 cycles and is served at the 17th (aging rule
+  below). A field update then
   waits behind at most the entries of the cells ahead of it in the top
   station, the partition's skid buffer and the lane queue, two port
   operations each.
@@ -267,14 +278,15 @@ Lookups
 
 A lookup accepted at the top port at edge n gives ``result_valid`` high with
 ``result_bundle`` in the cycle after edge n + 8, exactly. Once accepted at the
-top, a lookup is always served: the top registers ``lookup_valid &&
-lookup_ready`` and the partition serves every valid at its pin, whatever its
-own ready shows at that moment.
+top, a lookup is always served. The top registers ``lookup_valid &&
+lookup_ready``, and the partition serves every valid at its pin, whatever its
+own ready shows at that moment. ``result_bundle`` is meaningful only while
+``result_valid`` is high.
 
 - The lookup reads word dest[9:2] of bank dest[1:0] as the RAM holds it in
   its read cycle. Updates still pending are not forwarded to it. A lookup and
   an update of the same word within the update latency may see the old or the
-  new weight; the order is free.
+  new weight, and the order is free.
 - With weights w0 .. w15 of that word, P_b = w0 + .. + wb and T = P_15. If
   T = 0 the result is dest[3:0]. Otherwise r is the low byte of the LFSR,
   threshold = (r x T) >> 8, and the result is the smallest b with
@@ -290,17 +302,19 @@ Bank port arbitration
 Each bank port does one read or write a cycle. In every cycle the port serves,
 in order of priority:
 
-1. a lookup read;
-2. the bank's oldest pending update write;
+1. a lookup read,
+2. the bank's oldest pending update write,
 3. the bank's next update read.
 
 An update operation that has waited 16 cycles claims its port. The partition
 then holds ``lookup_ready`` low for the cycle whose accepted lookup would
 reach that port, so the claimed cycle carries no lookup. Lookups are served
 one per cycle and field updates sustained at one per cycle when no bank gets
-more than half the lookups of any window of 8 cycles. A lookup stream that
-stays on one bank shares that bank's port with its update lane, and
-``lookup_ready`` then falls in up to half the cycles.
+more than half the lookups of any window of 8 cycles. A lookup stream held on
+one bank leaves that bank's lane only the cycles that the aging rule claims,
+about one in 17. ``lookup_ready`` then falls in about one cycle in 17, and
+received cells are taken at about one per 64 cycles until the stream moves,
+because a cell leaves the skid buffer only when every lane has room.
 
 Received cells enter a two-entry skid buffer at the partition pin. A cell
 leaves it only when every bank's update queue (8 entries) has room for its
@@ -326,20 +340,25 @@ Bits      Field   Values
 ========= ======= ===========================================================
 
 The two data flits that follow carry data[15:0], then data[31:16]. A
-successful read returns its data in them; errors and other operations return
+successful read returns its data in them. Errors and other operations return
 them unchanged.
 
 - Only one packet may be outstanding. The master sends a packet only while
   ``ring_in_ready`` is high, and the next one only after the last flit of the
   previous one has returned. Flits of one packet may have gaps.
+- The top's entry register takes every flit offered outside its own reset.
+  The master therefore withdraws ``ring_in_valid`` when it asserts
+  ``ring_rst_n``, offers no flit while ``ring_in_ready`` is low, and ignores
+  ``ring_out_*`` until ``ring_in_ready`` rises.
 - A node drops flits until it sees a header. A header in the middle of a
   packet discards the incomplete packet and starts a new one. Data flits
   outside a packet, and flits that arrive while a node holds a complete
   packet, are dropped.
 - A node whose id matches holds the packet, does the access in its core
   domain, writes the status (and read data), then forwards the three flits on
-  consecutive ring cycles. Other nodes forward every flit one ring cycle later
-  unchanged.
+  consecutive ring cycles. Other nodes forward every flit unchanged, and
+  each partition adds two ring cycles (its pin register and its node's
+  output register).
 - Status 2 (error) is returned for an unmapped address, a write to a read-only
   register, op 3, a command the node does not have, and an access to a node
   whose core is in reset or initializing.
@@ -367,9 +386,9 @@ Register map, top (node 0)
 Address   Name           Type Description
 ========= ============== ==== ================================================
 0x000     STATUS         RO   [8] the top's core ready, [7:0] 8'hF0
-0x001     BCAST_COUNT    RW   Broadcast cells sent, 32 bits, wrapping; a
-                              write clears and wins over a count in the
-                              same cycle
+0x001     BCAST_COUNT    RW   Broadcast cells sent, 32 bits, wrapping, reset
+                              0. A write clears it and wins over a count in
+                              the same cycle.
 0x002     SCRATCH        RW   32 bits, reset 0
 ========= ============== ==== ================================================
 
@@ -381,18 +400,22 @@ Address             Name           Type Description
 =================== ============== ==== ========================================
 0x000               STATUS         RO   [8] core ready, [2:0] LANES
 0x001               DROP_COUNT     RW   Samples dropped for a wrong bank,
-                                        16 bits, saturating; a write clears
-0x002               PARITY_COUNT   RW   Parity errors, 16 bits, saturating;
-                                        a write clears
+                                        [15:0], saturating, reset 0
+0x002               PARITY_COUNT   RW   Parity errors, [15:0], saturating,
+                                        reset 0
 0x100 + 8p + i      THRESHOLD      RW   Priority p, threshold i (0 to 6),
                                         [19:0], reset 20'hFFFFF
-0x100 + 8p + 7      PRIO_CONFIG    RW   Priority p: [26:24] k, reset 0;
-                                        [19:0] hysteresis width, reset 0
+0x100 + 8p + 7      PRIO_CONFIG    RW   Priority p. [26:24] k and [19:0]
+                                        hysteresis width, both reset 0
 =================== ============== ==== ========================================
+
+A write of any value clears DROP_COUNT or PARITY_COUNT, and an event in the
+same cycle counts after the clear. Bits that no register defines read 0 and
+ignore writes in every node.
 
 Thresholds reset to all ones, so every queue reports level 0 until the ring
 configures its tile. A configuration write takes effect for samples that enter
-the averaging stage after its acknowledge; for samples already past that point
+the averaging stage after its acknowledge. For samples already past that point
 the order is free.
 
 Register map, link-selection partition (node 5)
@@ -407,12 +430,13 @@ Address   Name           Type Description
 0x002     LFSR           RO   [15:0] LFSR state
 ========= ============== ==== ================================================
 
-Command 0x001, REFILL: the partition lowers ``rx_ready`` and
+Command 0x001 is REFILL. The partition lowers ``rx_ready`` and
 ``lookup_ready``, waits until accepted lookups, its skid buffer, update
 queues, read registers and pending writes are empty, then writes every word
 of every bank with the current level-0 weight in all 16 fields. The
-acknowledge, and so the packet's return, follows the last write. Cells held
-in the top's receive station are applied after the refill.
+acknowledge, and so the packet's return, follows the last write, no earlier
+than about 260 ``clk`` cycles after the request. Cells held in the top's
+receive station are applied after the refill.
 
 Initialization writes every word with the level-0 weight of the reset map
 (15 in every field) before ``rx_ready`` and ``lookup_ready`` rise.
@@ -427,14 +451,14 @@ Two samples of one queue           Processed in arrival order, as if alone
 Two updates of one weight field    Applied in acceptance order
 Updates of two fields of one word  Both kept
 Lookup and update of one word      Either weight, within the update latency
-Lookup and update on one bank port Lookup first; an update waiting 16 cycles
-                                   claims the port
+Lookup and update on one bank port Lookup first, and an update waiting 16
+                                   cycles claims the port
 Ring write and traffic using it    New value for samples or cells entering
                                    the consuming stage after the acknowledge
 Ring access and core reset         Status error, or status ok with the data
                                    of an access that completed before the
                                    reset
-REFILL and pending updates         Updates drain first, then the refill;
+REFILL and pending updates         Updates drain first, then the refill, and
                                    cells still in the top station follow it
 Two level beats in one cycle       Both packed into one cell, tiles
                                    round-robin

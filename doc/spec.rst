@@ -13,19 +13,23 @@ through all six instances.
 
 The design is built in ASAP7 with OpenROAD-flow-scripts and runs at 1.0 GHz
 at the slow corner (SS, 0.63 V, 100 C). What is seen at the ports and in the
-registers is given in the interface document; this document gives the
+registers is given in the interface document. This document gives the
 structure, the timing plan and the reasons for the main numbers.
 
 Levels
 ------
 
-============== ================= =========================== ========= =========== ===========
-Level          Instances         Macros                      Routing   Utilization Planned size
-============== ================= =========================== ========= =========== ===========
-fcu_tile       u_tile0..u_tile3  4 x fakeram7_64x28 (64x28)  M1 to M5  54%         21,000 cells
-fcu_link_select u_link_select    4 x fakeram_256x64 (256x64) M1 to M6  52%         19,000 cells
-fcu_top        top               none of its own             M1 to M7  n/a         10,000 cells
-============== ================= =========================== ========= =========== ===========
+=============== ================= =========================== ========= =========== ============
+Level           Instances         Macros                      Routing   Utilization Planned size
+=============== ================= =========================== ========= =========== ============
+fcu_tile        u_tile0..u_tile3  4 x fakeram7_64x28 (64x28)  M1 to M5  54%         21,000 cells
+fcu_link_select u_link_select     4 x fakeram_256x64 (256x64) M1 to M6  52%         19,000 cells
+fcu_top         top               none of its own             M1 to M7  n/a         10,000 cells
+=============== ================= =========================== ========= =========== ============
+
+The planned sizes are first estimates. The first synthesis gave 25,980 cells
+for the tile, 10,191 for the link-selection partition and 3,683 for the top's
+own logic (runs/first_synthesis.rst).
 
 M8 and M9 carry power only. The tiles are one hardened layout used four
 times, so everything that differs between them (the ring node id) comes in
@@ -153,16 +157,16 @@ takes the newest data, all in one cycle, so the lane never writes back a
 stale copy. The compare includes the write made at the edge that opens the
 merge cycle.
 
-Note that the update lane model, which follows the plan's schedule with up to
-three reads in flight, needs both compares: two cells of one group for
+Note that the update lane model, which allows up to three reads in flight,
+needs both compares: two cells of one group for
 different bundles reaching a lane back to back make the first cell's write of
 word 2g land at the edge that loads the second cell's read of 2g. This RTL
 issues a read only when no write is pending and no merge is in progress, and
 its consecutive entries alternate between words 2g and 2g+1, so the compares
 never match here. They are kept, so that the one-cycle merge stays correct if
 the read schedule is tightened, and the link-select bench drives the model's
-case at the pins (run latency). The compare set never holds two writes of
-one word, so a one-hot select is enough.
+case at the pins (run latency). The select takes the newer slot when both
+match, which the compare set never presents.
 
 Each lane counts the consecutive edges it has lost to lookups. A lookup
 accepted at the top after ``lookup_ready`` was registered at edge e reads at
@@ -223,7 +227,7 @@ includes the registered state of the partition behind it, so the top never
 accepts a transfer that a partition in reset or initialization could not
 take. The top's ``lookup_ready`` is u_link_select's registered ready. The
 receive station opens once u_link_select has shown ``rx_ready`` after a core
-reset, and its spare entry then absorbs the partition's own stalls; cells it
+reset, and its spare entry then absorbs the partition's own stalls. Cells it
 holds during a refill are applied after the refill.
 
 The packer takes up to two tile beats a cycle, round-robin over the tiles,
@@ -260,7 +264,7 @@ over the planned utilization (runs/first_synthesis.rst):
   select and weighted pick run up the centre. All signal pins are on the
   south edge.
 - fcu_top is 301.104 x 241.38 um. The tiles stand in a row along the north
-  edge 7.776 um apart, u_tile0 at the west. u_link_select stands at south
+  edge, u_tile0 at the west, with channels of 7.776, 8.208 and 7.776 um. u_link_select stands at south
   centre, 8.1 um below the tiles. No channel between partitions is wider
   than 10 um.
 - The process monitor keep-out is 38 x 38 um (30 um plus a 4 um halo) at
@@ -312,27 +316,31 @@ The minimum delays are -(S + OCV), about -95 ps, so -100 ps on core-clock
 pins, and -(R + OCV), about -175 ps, so -200 ps on ring-domain pins. Each
 partition therefore closes hold on its own pins.
 
-============================================= ========= ======== ======== ===========================
-Pins                                          Clock     Min ps   Max ps   Maximum from
-============================================= ========= ======== ======== ===========================
-tile ``depth_*``                              clk       -100     570      450 + 50 + 70
-tile ``level_*``, link select ``rx_valid``,   clk       -100     300      60 + 100 + 70 + 25
-``rx_cell``, ``lookup_valid``,
+=========================================== ========= ======== ======== ==============================
+Pins                                        Clock     Min ps   Max ps   Maximum from
+=========================================== ========= ======== ======== ==============================
+tile ``depth_*``                            clk       -100     570      450 + 50 + 70
+tile ``level_*``                            clk       -100     300      60 + 100 + 70 + 25, rounded up
+link select ``rx_*``, ``lookup_valid``,     clk       -100     300      as for ``level_*``
 ``lookup_dest``, ``result_*``
-link select ``rx_ready``                      clk       -100     670      550 + 50 + 70
-link select ``lookup_ready``                  clk       -100     520      400 + 50 + 70
-``ring_in_*``, ``ring_out_*``, ``node_id``    ring_clk  -200     500      60 + 150 + 150 + 25
-core scan bits in func                        clk       -100     550      300 + 150 + 70
-ring scan bit in func                         ring_clk  -200     1800     1500 + 150 + 150
-every scan bit and both resets in shift       test clk  -100     3300     3000 + 150 + 150
-============================================= ========= ======== ======== ===========================
+link select ``lookup_ready``                clk       -100     520      400 + 50 + 70
+``ring_in_*``, ``ring_out_*``, ``node_id``  ring_clk  -200     500      60 + 150 + 150 + 25, rounded up
+core scan bits in func                      clk       -100     550      300 + 150 + 70, rounded up
+ring scan bit in func                       ring_clk  -200     1800     1500 + 150 + 150
+core scan bits in shift                     test clk  -100     3300     3000 + 150 + 150
+ring scan bit and ``ring_rst_n`` in shift   test clk  -200     3300     3000 + 150 + 150
+``rst_n`` in shift                          test clk  -100     3300     3000 + 150 + 150
+=========================================== ========= ======== ======== ==============================
 
-``rx_ready`` and ``lookup_ready`` of u_link_select reach the top's ports
-through one gate and a buffer, so their budget is the top port's plus the
-buffer and the spread. The top's own scan ports carry 300 ps on core chains
-and 1,500 ps on its ring chain in func, the same 30% share of the period as
-in shift. A script is to check each partition's budgets against every placed
-context in the flat timing, once the levels are routed.
+The station-facing budgets are rounded up to 300 ps, and the ring and func
+scan budgets up to 10% and 55% of their periods, so the partitions keep some
+margin over the terms. u_link_select's ``lookup_ready`` drives the top's
+``lookup_ready`` port directly, so its budget is the top port's 400 ps plus
+the port buffer and the spread. Its ``rx_ready`` ends at the top's receive
+station. The top's own scan ports carry 300 ps on core chains and 1,500 ps on
+its ring chain in func, the same 30% share of the period as in shift. A
+script is still to be written that checks each partition's budgets against
+every placed context in the flat timing.
 
 Power plan
 ----------
@@ -340,7 +348,7 @@ Power plan
 Partitions use M1 and M2 rails with straps up to their top layer, and their
 supply pins are on that layer: vertical M5 for fcu_tile, horizontal M6 for
 fcu_link_select. Straps cross every RAM to reach its M4 supply pins. The top
-has an M8 and M9 mesh over the die and vertical M7 straps; M7 crosses
+has an M8 and M9 mesh over the die and vertical M7 straps. M7 crosses
 u_link_select's M6 pins directly, and over each tile a grid of horizontal M6
 straps crosses the tile's M5 pins and joins M7.
 
@@ -348,8 +356,10 @@ The static drop limit of 3% is shared as 2.5% for the top and 0.5% for each
 partition, because the drops of the two levels add. The top is fed at the
 chip's bumps, a 50 um array for each rail on M9, each bump modelled as its
 16 um pad footprint on the straps. A 50 um bump array fed at one point a bump
-drops 2.7% at 1.6 W/mm2, and u_link_select's RAMs alone come to about
-1.5 W/mm2, so a 2.0% share for the top would be used up before any logic.
+drops about 2.7% at 1.6 W/mm2 (a figure from the sign-off command's notes
+on ASAP7, not measured here), and u_link_select's four RAMs alone come to 16 mW over
+its 9,255 um2, about 1.7 W/mm2, so a 2.0% share for the top would be used up
+before any logic. Both figures are estimates.
 Each 64x28 RAM is taken at 1.5 mW and each 256x64 RAM at 4 mW, so every drop
 figure is an estimate.
 
@@ -385,11 +395,13 @@ Verification
   update intervals. An uncontended run prints the level write latency.
 - fcu_tile and fcu_link_select each have a bench of their own for coverage
   and mutants.
-- The project's own scripts cover the scan flush through every chain, a
-  four-state reset check in Icarus, flat timing across the levels, insertion
-  and skew, hold buffer area, SLVT share, utilization, keep-out, channels and
-  pin sides, each partition's budgets in all placed contexts, and the summed
-  drop.
+- The project's own scripts that exist are the scan flush through every
+  chain, the four-state reset check in Icarus, the refresh period at both
+  values of LANES, and the floorplan and scan check (utilization, keep-out,
+  pin sides, macro orientation, chains and routing layers). Scripts for flat
+  timing across the levels, insertion and skew, hold-buffer area, SLVT
+  share, the budgets in every placed context, channel widths and the summed
+  drop are still to be written.
 
 Targets
 -------

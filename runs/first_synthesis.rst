@@ -4,8 +4,8 @@ First synthesis and the choice of LANES
 All three levels were synthesized at the slow corner with the Vt set LVT,
 RVT and SLVT (LVT first, so it gives the flops and clock buffers), DFFHQx4
 barred so that every flop maps to DFFHQNx1, which has a scan twin. Counts are
-Yosys cells from ``synth_stat.txt`` of ``make synth-<level>`` at commit
-13785ce, the fakeram macros included.
+standard cells from ``synth_stat.txt`` of ``make synth-<level>`` at commit
+13785ce, without the four fakeram macros.
 
 ================ ========= ================ ======= ==========================
 Level            Planned   Synthesized      Flops   SLVT share at synthesis
@@ -28,7 +28,7 @@ The link-selection partition and the top are well under their estimates. The
 partition's logic is mostly its four lanes and the lookup datapath (2,335
 flops), and the top's own logic is its stations, the packer and its ring
 node. Unique logic comes to about 40,000 cells (one tile, the partition and
-the top) against the plan's 50,000.
+the top) against the first estimate of 50,000.
 
 Outlines. The core area is the standard-cell area plus the scan swap
 (SDFHx1 is 0.0729 um2 larger than DFFHQNx1, per flop), times 1.10 for tree
@@ -39,9 +39,11 @@ and repair growth, plus the RAMs, divided by the target utilization:
 - fcu_link_select: (1,428.3 + 170.2) x 1.10 + 2,809.0 = 4,567.4 um2, at 52%
   8,783 um2. At 95 to 110 the core is 101.088 x 87.48 um, which also clears
   two stacked RAMs and their halos (87.24 um). The die is 103.248 x 89.64 um.
-- fcu_top: four tiles and three 8 um channels between 8 um side strips give
-  301.104 um; a 10.8 um south strip, u_link_select, an 8 um channel, a tile
-  and a 5.4 um north strip give 241.38 um.
+- fcu_top: four tiles, three 8 um channels and two 8 um side strips sum to
+  300.928 um, and a 10.8 um south strip, u_link_select, an 8 um channel, a
+  tile and a 5.4 um north strip to 241.28 um. Snapped to the grid these give
+  301.104 x 241.38 um, with tile channels of 7.776, 8.208 and 7.776 um and
+  8.1 um above u_link_select.
 
 The core is snapped to 0.432 um in x and 0.54 um in y, and the die adds
 1.08 um on each side.

@@ -47,7 +47,8 @@ one corner a session, and removes the clock tree paths from a view written
 before the tree exists. A typical view is written as well, since sign-off
 reads one for the top.
 
-Results at commit 48930a1, placed, ideal clocks, estimated parasitics:
+Results at commit 48930a1, placed, ideal clocks, estimated parasitics. They
+rest on the typical-only SRAM views, so they are estimates.
 
 ================ ============ ============ ============== ================
 Level            SS setup     FF setup     FF hold        Utilization
@@ -56,6 +57,15 @@ fcu_tile         +178.7       +292.4       -202.1         48.8%
 fcu_link_select  +123.6       +208.9       -201.3         49.7%
 fcu_top          +176.7       +298.9       -0.9           60.4%
 ================ ============ ============ ============== ================
+
+The merge of the update lane, from the read register through the forwarding
+compare, the select and the field insert to the RAM's write data, is the
+planned one-cycle path. In u_link_select's placed database at SS in func:
+
+.. code-block:: text
+
+   u_bank0.u_ram/wd_in[12] (fakeram_256x64)  920.0  673.5  246.5 (MET)
+   Startpoint: u_lane0.merge_word[6]$_DFF_P_
 
 In the flow mode, where ``scan_en`` carries a budget that sign-off never
 times, the tile reads -21.1 ps and the top -3.6 ps. The partitions' hold

@@ -20,6 +20,8 @@ placement_2        48930a1 fcu_tile         placed      +178.7 func  0          
 placement_2        48930a1 fcu_link_select  placed      +123.6 func  0            -201.3    0.0981   n/a   4,425
 placement_2        48930a1 fcu_top          placed      +176.7 func  0            -0.9      0.0996   n/a   43,422
 tile_route_trial   48930a1 fcu_tile         routed      not read     not read     not read  0 (GRT)  0     3,899
+merge_part_select  175d8e2 fcu_link_select  bench       n/a          n/a          n/a       n/a      n/a   n/a
+protocol_models    3548360 (models)         model check n/a          n/a          n/a       n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -27,6 +29,7 @@ Records:
 - First synthesis and the choice of LANES (first_synthesis.rst)
 - Placement of every level and the top's partition views (placement.rst)
 - Merge part-select in the netlist view (merge_part_select.rst)
+- Protocol models (protocol_models.rst)
 
 Areas of the partitions include their four RAMs. The top's area at placement
 includes its five partitions as blocks.

@@ -29,12 +29,8 @@ name = ["rx_valid", "rx_cell", "lookup_valid", "lookup_dest"]
 input_ns = [-0.1, 0.3]
 
 [[timing.port]]
-name = ["result_valid", "result_bundle"]
+name = ["result_valid", "result_bundle", "rx_ready"]
 output_ns = [-0.1, 0.3]
-
-[[timing.port]]
-name = ["rx_ready"]
-output_ns = [-0.1, 0.67]
 
 [[timing.port]]
 name = ["lookup_ready"]

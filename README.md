@@ -14,9 +14,9 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 **Status: not signed off.** The RTL, its benches, the protocol models, the
 constraints and the flow through placement exist at every level. Clock
 trees, routing, GDS and the whole `signoff run` are the next work. The
-figures below come from commit 48930a1, the bench figures from the `make ci`
-bench runs and the layout figures from the placement run of that commit
-(runs/placement.rst).
+layout figures below come from the placement run of commit 48930a1
+(runs/placement.rst), and the bench figures from the `make ci` runs of commit
+3f40c37. The RTL is unchanged since 175d8e2.
 
 ## Targets
 
@@ -26,7 +26,7 @@ bench runs and the layout figures from the placement run of that commit
 | Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | not measured: no clock tree yet | |
 | Skew across the hierarchy | 100 ps | not measured: no clock tree yet | |
 | Hold buffers | under 8% of cell area | not measured: no hold repair yet | |
-| SLVT cells | at most 25% | placed: tile 5.6%, link select 19.9%, top 9.6% | placement_1 |
+| SLVT cells | at most 25% | at synthesis: tile 10.2%, link select 23.7%, top 15.5% | first_synthesis |
 | Static drop per rail | 3% (top 2.5, partitions 0.5) | not measured: no routed grid yet | |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload |
@@ -35,37 +35,38 @@ bench runs and the layout figures from the placement run of that commit
 
 ## Levels
 
-The plan estimated 21,000 cells a tile, 19,000 for the link-selection
-partition and 10,000 for the top's own logic. The partition and the top come
-out well below, and the tile above; LANES = 2 would give 16,503 cells but a
+The specification's first estimates were 21,000 cells a tile, 19,000 for the
+link-selection partition and 10,000 for the top's own logic. The partition and the top come
+out well below, and the tile above. LANES = 2 would give 16,503 cells but a
 256-cycle refresh, so the tile keeps LANES = 4 (runs/first_synthesis.rst).
 
 
 | Level | Instances | Macros | Cells at synthesis | Placed utilization |
 |---|---|---|---|---|
-| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | 48.8% of 65.2 x 127.4 um |
-| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 10,191 | 49.7% of 103.2 x 89.6 um |
-| fcu_top | top | the five partitions | 3,683 of its own | 60.4% of 301.1 x 241.4 um |
+| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | 48.8% of a 63.1 x 125.3 um core (die 65.2 x 127.4 um) |
+| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 10,191 | 49.7% of a 101.1 x 87.5 um core (die 103.2 x 89.6 um) |
+| fcu_top | top | the five partitions | 3,683 of its own | 60.4% of the core (die 301.1 x 241.4 um) |
 
 ## Building and checking
 
 The project needs the installed tools: the `signoff` command (the project's
-sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
+sign-off, where only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3, and rumur from Debian for the protocol models. Build results go to
 `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing check (test command): lock, benches with coverage and mutants, early sign-off of every level, fcu_tile through global placement with its floorplan and scan checks, and the four-state reset check |
+| `make ci` | The landing check and test command. It runs the lock, the benches with coverage and mutants, the model self-test, early sign-off of every level, fcu_tile through global placement with its floorplan and scan checks (and the check's bad input), the four-state reset check and the LANES refresh script |
 | `make place` | Synthesis, floorplan, power grid, scan and placement of every level, partitions first |
 | `make bench` | Benches, coverage and mutants of every level through `signoff` |
-| `make model` | The two Murphi models (outside CI, about a minute each) |
+| `make model` | The two Murphi models (outside CI, under a minute each) |
 | `make xcheck` | Four-state reset check in Icarus |
 | `make lanes` | Refresh period of a tile at LANES = 2 and 4 |
 | `make scan-flush` | Shifts a pattern through every scan chain of the placed netlists |
 
-`NUM_CORES` sets the thread count of every flow run (default 4).
+`NUM_CORES` sets the thread count of the flow runs (default 4). `make ci`
+pins the benches to 3 threads each and the early syntheses to 2.
 
 ## Layout of the repository
 
@@ -96,7 +97,7 @@ weaknesses and open checks:
 - The hysteresis flag is stored and parity-protected but never leaves the
   tile, so two tile mutants that change only the flag cannot be caught at the
   ports. A third inverts the reset value of a lane's entry valid, which the
-  initialization overwrites.
+  lane overwrites at its first slot after initialization.
 - At the top, a mutant of the ring core access's pending term in u_tile0
   survives: it differs only when a request rises while an idle tile core is
   not ready, which legal reset lengths exclude. In fcu_link_select a clock
@@ -104,10 +105,11 @@ weaknesses and open checks:
   loads the same data half a cycle early.
 - The update lane's forwarding compares never match in this RTL, which reads
   only when no write is pending and no merge is in progress. They are kept
-  for the one-cycle merge of the plan (specification, section Link-selection
+  for the required one-cycle merge (specification, section Link-selection
   partition).
-- A ring reset cannot cut a core access at this clock ratio (design review
-  M4), since the core takes a request within 4 ``clk`` cycles.
+- At this clock ratio the core captures a request's fields within 4 ``clk``
+  cycles, before a ring reset can clear them, so the bench cannot reach the
+  case of design review M4.
 - With k = 7 a rising average stops up to 8 depth units short of a steady
   depth. This follows from the required formula (specification, section
   Congestion tile).
@@ -115,5 +117,5 @@ weaknesses and open checks:
   about 17, so a cell takes about 64 cycles there. This is within the aging
   bound but well below an even share of the port.
 - The benches check lookups that meet a pending update of their word field by
-  field within a window, so a reordering inside the window could pass; a lost
+  field within a window, so a reordering inside the window could pass. A lost
   update is caught when the window closes.
