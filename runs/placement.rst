@@ -58,6 +58,12 @@ fcu_link_select  +123.6       +208.9       -201.3         49.7%
 fcu_top          +176.7       +298.9       -0.9           60.4%
 ================ ============ ============ ============== ================
 
+At commit 2ccc04b u_link_select's ``rx_ready`` took the 300 ps budget of the
+other station-facing pins, because it now ends at the top's receive station.
+A fresh ``make place`` then read, in func at SS, tile +178.7 ps, link select
++217.1 ps (the old 670 ps output budget of ``rx_ready`` had set its worst
+path) and top +175.8 ps, with no failing setup endpoint at either corner.
+
 The merge of the update lane, from the read register through the forwarding
 compare, the select and the field insert to the RAM's write data, is the
 planned one-cycle path. In u_link_select's placed database at SS in func:

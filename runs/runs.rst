@@ -19,6 +19,9 @@ placement_1        13785ce fcu_top          placed      -159.5 func  -26,600    
 placement_2        48930a1 fcu_tile         placed      +178.7 func  0            -202.1    0.0998   n/a   3,899
 placement_2        48930a1 fcu_link_select  placed      +123.6 func  0            -201.3    0.0981   n/a   4,425
 placement_2        48930a1 fcu_top          placed      +176.7 func  0            -0.9      0.0996   n/a   43,422
+placement_3        2ccc04b fcu_tile         placed      +178.7 func  0            -202.1    0.0998   n/a   3,899
+placement_3        2ccc04b fcu_link_select  placed      +217.1 func  0            -200.7    0.0981   n/a   4,425
+placement_3        2ccc04b fcu_top          placed      +175.8 func  0            -0.8      0.0996   n/a   43,422
 tile_route_trial   48930a1 fcu_tile         routed      not read     not read     not read  0 (GRT)  0     3,899
 merge_part_select  175d8e2 fcu_link_select  bench       n/a          n/a          n/a       n/a      n/a   n/a
 protocol_models    3548360 (models)         model check n/a          n/a          n/a       n/a      n/a   n/a

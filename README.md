@@ -14,7 +14,7 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 **Status: not signed off.** The RTL, its benches, the protocol models, the
 constraints and the flow through placement exist at every level. Clock
 trees, routing, GDS and the whole `signoff run` are the next work. The
-layout figures below come from the placement run of commit 48930a1
+layout figures below come from the placement run of commit 2ccc04b
 (runs/placement.rst), and the bench figures from the `make ci` runs of commit
 3f40c37. The RTL is unchanged since 175d8e2.
 
@@ -22,7 +22,7 @@ layout figures below come from the placement run of commit 48930a1
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | not measured: no clock tree yet. Placed setup at SS in func, ideal clocks: tile +178.7 ps, link select +123.6 ps, top +176.7 ps (estimate) | placement_2 |
+| Setup and hold, every mode, SS and FF | no violation | not measured: no clock tree yet. Placed setup at SS in func, ideal clocks: tile +178.7 ps, link select +217.1 ps, top +175.8 ps (estimate) | placement_3 |
 | Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | not measured: no clock tree yet | |
 | Skew across the hierarchy | 100 ps | not measured: no clock tree yet | |
 | Hold buffers | under 8% of cell area | not measured: no hold repair yet | |
