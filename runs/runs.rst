@@ -25,6 +25,7 @@ placement_3        2ccc04b fcu_top          placed      +175.8 func  0          
 tile_route_trial   48930a1 fcu_tile         routed      not read     not read     not read  0 (GRT)  0     3,899
 merge_part_select  175d8e2 fcu_link_select  bench       n/a          n/a          n/a       n/a      n/a   n/a
 protocol_models    3548360 (models)         model check n/a          n/a          n/a       n/a      n/a   n/a
+scan_flush         2ccc04b every level      placed      n/a          n/a          n/a       n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -33,6 +34,7 @@ Records:
 - Placement of every level and the top's partition views (placement.rst)
 - Merge part-select in the netlist view (merge_part_select.rst)
 - Protocol models (protocol_models.rst)
+- Scan flush on the placed netlists (scan_flush.rst)
 
 Areas of the partitions include their four RAMs. The top's area at placement
 includes its five partitions as blocks.
