@@ -26,6 +26,8 @@ tile_route_trial   48930a1 fcu_tile         routed      not read     not read   
 merge_part_select  175d8e2 fcu_link_select  bench       n/a          n/a          n/a       n/a      n/a   n/a
 protocol_models    3548360 (models)         model check n/a          n/a          n/a       n/a      n/a   n/a
 scan_flush         2ccc04b every level      placed      n/a          n/a          n/a       n/a      n/a   n/a
+route_trial        48930a1 fcu_tile         signoff run -4.5 func    -5.3         -210      n/a      1     3,754
+route_trial        48930a1 fcu_link_select  signoff run +12.0        0            -209      n/a      0     1,825
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -35,6 +37,9 @@ Records:
 - Merge part-select in the netlist view (merge_part_select.rst)
 - Protocol models (protocol_models.rst)
 - Scan flush on the placed netlists (scan_flush.rst)
+- First clock trees, routing and sign-off runs of the partitions (partition_route_trial.rst)
 
-Areas of the partitions include their four RAMs. The top's area at placement
+Areas of the partitions include their four RAMs, except in the route_trial
+rows, which give the sign-off run's standard-cell area. The route_trial hold
+figures are the worst at FF in either mode (shift there). The top's area at placement
 includes its five partitions as blocks.

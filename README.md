@@ -13,7 +13,10 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 **Status: not signed off.** The RTL, its benches, the protocol models, the
 constraints and the flow through placement exist at every level. Clock
-trees, routing, GDS and the whole `signoff run` are the next work. The
+trees, routing, GDS and the whole `signoff run` are the next work. A first
+trial took both partitions that far from scripts that are not in the
+repository yet, and its sign-off failures are recorded in
+runs/partition_route_trial.rst. The
 layout figures below come from the placement run of commit 2ccc04b
 (runs/placement.rst), and the bench figures from the `make ci` runs of commit
 3f40c37. The RTL is unchanged since 175d8e2.
