@@ -46,6 +46,13 @@ ir (both)                    VSS 0.60% (link select), 0.58% (tile), limit     Wo
 record (both)                runs/signoff.csv has no row                      Recorded once the runs pass.
 ============================ ================================================ ===============================================
 
+A third round of the link-selection partition, with changes to the trial
+scripts that are not recorded here, passed ir and routing and ended with 24
+checks passed and structure, slack, sdc and record failing. Its hold misses
+were the same paths as above (-0.042 ns at FF in func, -0.209 ns on
+``ring_rst_n`` in shift), and the sdc item still came from the older
+``rx_ready`` budget in the run's copy of the configuration.
+
 The drop figures rest on the assumed macro power (1.5 mW a 64x28 RAM, 4 mW a
 256x64 RAM) and are estimates, as is every timing figure here, since the
 SRAM views are typical only.
