@@ -53,6 +53,40 @@ were the same paths as above (-0.042 ns at FF in func, -0.209 ns on
 ``ring_rst_n`` in shift), and the sdc item still came from the older
 ``rx_ready`` budget in the run's copy of the configuration.
 
+The final round of the trial (a copied and resized clock gate for each group
+of registers within 60 um, SRAM clock pins on their own leaf buffer beside
+the pin, RVT hold cells allowed, a hold margin of 5 ps, a slew repair after
+global route) gave these figures. The trial scripts are not in the repository.
+
+=================================== ======================= =======================
+Figure                              fcu_tile                fcu_link_select
+=================================== ======================= =======================
+Insertion at SS, min/mean/max       208.1 / 222.0 / 241.4   161.3 / 170.1 / 184.3
+Skew at SS, SRAM pins included      33.3 ps                 23.0 ps
+Setup at SS, func                   -16.6 ps (depth ports)  +16.3 ps
+Hold at FF, func                    -78.8 ps (ports)        -42.1 ps (scan_in)
+Hold at FF, shift                   -209.4 ps (ring_rst_n)  -209.4 ps (ring_rst_n)
+Global-route overflow, router DRC   0, 0                    0, 0
+Hold buffers, SLVT                  3.0% of area, 5.5%      7.3% of area, 17.4%
+Static drop                         0.58% VSS (fails)       0.42%
+Verdict                             22 passed, FAIL         24 passed, FAIL
+=================================== ======================= =======================
+
+Readings for the next round:
+
+- The tile's two shorts come from M5 supply straps that reach the die edge at
+  the pitch of the north pin slots, so the pin placement must skip the strap
+  columns or the straps must stop short of the edge.
+- The tile's depth ports cannot close both ways with a 570 ps maximum and a
+  -100 ps minimum in one cycle, since hold buffers slow about 2.5 times from
+  FF to SS. The depth budget needs a narrower window, or a register at the
+  top.
+- The flow mode treats the resets as func does, so the -209 ps reset hold of
+  shift is never repaired, and it still times ``scan_en`` to the clock gates'
+  SE pins, which sign-off holds constant.
+- Insertion is above the planned 150 ps, by about 20 ps in u_link_select and
+  70 ps in the tile, and the clock-gate-to-register nets route on M2 and M3.
+
 The drop figures rest on the assumed macro power (1.5 mW a 64x28 RAM, 4 mW a
 256x64 RAM) and are estimates, as is every timing figure here, since the
 SRAM views are typical only.
