@@ -38,3 +38,7 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeram7_64x28 = 1.5 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 8170
