@@ -27,6 +27,12 @@ after the port falls, and the flops it resets are cleared at the third edge.
 It rises again at the second edge after the port rises. All other flops reset
 synchronously.
 
+After power-up the state of each domain is undefined until its first reset
+has acted, at the third rising edge of its clock with the port reset low.
+Readies and valids may be high before that edge, so every valid must be held
+low and every output ignored until then. The simulation checks in the RTL
+count only from a cycle in which their synchronized reset was low.
+
 Minimum reset lengths, with the other clock running:
 
 - ``rst_n`` low for at least 32 ``clk`` cycles.

@@ -290,8 +290,16 @@ module fcu_update_lane (
   assign idle = queue_empty && !read_valid && !merge_valid && !pending_any;
 
   // SIMULATION CHECKS
+  // The checks wait until the reset has been low at an edge. Flops start
+  // undefined, and the synchronized reset can read released before the port
+  // reset has passed the synchronizer.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_seen <= reset_seen || !rst_n;
+    if (rst_n && reset_seen) begin
       queue_overflow: assert (queue_count_next <= 4'(QUEUE_DEPTH));
       claim_missed:   assert (wait_count <= CLAIM_WAIT);
       slot_overrun:   assert (!merge_valid || !slot_pending[load_slot]);
