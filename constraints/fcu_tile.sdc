@@ -3,7 +3,8 @@
 # it and leaves test_mode and scan_en free, so that placement and repair see
 # the shift paths beside the functional ones. The views that the top is built
 # on carry the functional paths, because the top holds test_mode at 0 to
-# keep clk off its ring clock mux.
+# keep clk off its ring clock mux. The flat timing script also names capture
+# (test_mode 1, scan_en 0), which sign-off does not run.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -12,12 +13,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CORE CLOCK
-set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set test_clock [expr {$mode in {shift capture}}]
+set core_period [expr {$test_clock ? 10000 : 1000}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 # RING CLOCK
-# In shift the top's clock mux drives this pin with the 100 MHz test clock.
-set ring_period [expr {$mode eq "shift" ? 10000 : 5000}]
+# In shift and capture the top's clock mux drives this pin with the 100 MHz
+# test clock.
+set ring_period [expr {$test_clock ? 10000 : 5000}]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # UNCERTAINTY
@@ -33,6 +36,10 @@ if {$mode eq "func"} {
   # Scan shift, with the resets taken straight from the pins
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+  # Scan capture, one test clock pulse into the functional paths
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # ON-CHIP VARIATION
@@ -53,6 +60,24 @@ if {![info exists ::env(TIMING_VIEW)]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
 }
 
+# CAPTURE TREES
+# In capture one test clock edge reaches both pins. The top builds the ring
+# branch so that the ring registers meet the core registers' arrival target,
+# so the ring pin is given the difference of the two trees' mean insertion.
+# The two branches may still differ by the 70 ps of branch and corner spread,
+# which is added to the uncertainty between the trees.
+if {$mode eq "capture"} {
+  source /opt/signoff/sdc.tcl
+  set_propagated_clock [all_clocks]
+  set ring_lag [expr {[mean_clock_arrival clk] - [mean_clock_arrival ring_clk]}]
+  set_clock_latency -source $ring_lag [get_clocks ring_clk]
+  set trees [list [get_clocks clk] [get_clocks ring_clk]]
+  foreach {from to} [concat $trees [lreverse $trees]] {
+    set_clock_uncertainty -setup 100 -from $from -to $to
+    set_clock_uncertainty -hold 80 -from $from -to $to
+  }
+}
+
 # PORT BUDGETS
 # Every data pin is registered inside the tile, and the budgets count from the
 # mean clock arrival at the tile's registers. The minimum delays cover the
@@ -64,28 +89,33 @@ set ring [at_mean_arrival ring_clk]
 
 # DEPTH REPORTS
 # Driven straight from the top's north pins, so these see the top's 450 ps
-# budget, its port buffer and the clock spread. With no register at the top
-# the early side is the port buffer less the spread.
-set_input_delay {*}$core -max 520 [get_ports {depth_valid depth_data[*]}]
-set_input_delay {*}$core -min -50 [get_ports {depth_valid depth_data[*]}]
+# budget, its port buffer and the branch term. The early side is -40 ps
+# rather than -50 ps, so that the hold buffers at these pins leave the depth
+# buffer room for a 590 ps maximum.
+set_input_delay {*}$core -max 540 [get_ports depth_valid]
+set_input_delay {*}$core -max 590 [get_ports {depth_data[*]}]
+set_input_delay {*}$core -min -40 [get_ports {depth_valid depth_data[*]}]
 set_output_delay {*}$core -max 520 [get_ports depth_ready]
 set_output_delay {*}$core -min -50 [get_ports depth_ready]
 
 # LEVEL BEATS
-# Toward the level station under the tile
-set_output_delay {*}$core -max 300 [get_ports {level_valid level_data[*]}]
+# The level station's input logic and the route through the channel take most
+# of the cycle, so the tile keeps about 300 ps for its own outputs.
+set_output_delay {*}$core -max 640 [get_ports {level_data[*]}]
+set_output_delay {*}$core -max 690 [get_ports level_valid]
 set_output_delay {*}$core -min -100 [get_ports {level_valid level_data[*]}]
-set_input_delay {*}$core -max 300 [get_ports level_ready]
+set_input_delay {*}$core -max 420 [get_ports level_ready]
 set_input_delay {*}$core -min -100 [get_ports level_ready]
 
 # RING
-# The clock plan sets no arrival target for the ring tree, so the ring pins
-# take twice the core pins' hold margin. node_id is a strap at the top and is
-# timed with the header that it is compared with.
-set_input_delay {*}$ring -max 500 [get_ports {ring_in_* node_id[*]}]
-set_input_delay {*}$ring -min -200 [get_ports {ring_in_* node_id[*]}]
-set_output_delay {*}$ring -max 500 [get_ports ring_out_*]
-set_output_delay {*}$ring -min -200 [get_ports ring_out_*]
+# The ring tree is balanced to an arrival target like the core tree, so the
+# ring pins take the core pins' hold margin. A hop runs from one partition to
+# the next across the die. node_id is a strap at the top and is timed with the
+# header that it is compared with.
+set_input_delay {*}$ring -max 1200 [get_ports {ring_in_* node_id[*]}]
+set_input_delay {*}$ring -min -100 [get_ports {ring_in_* node_id[*]}]
+set_output_delay {*}$ring -max 1200 [get_ports ring_out_*]
+set_output_delay {*}$ring -min -100 [get_ports ring_out_*]
 
 # SCAN
 # Chain 15 holds the ring-domain flops. The scan pins are wired across the
@@ -93,34 +123,41 @@ set_output_delay {*}$ring -min -200 [get_ports ring_out_*]
 set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
 set core_scan_in [get_ports [lmap bit $core_chains {format {scan_in[%d]} $bit}]]
 set core_scan_out [get_ports [lmap bit $core_chains {format {scan_out[%d]} $bit}]]
-if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 3300 $core_scan_in
-  set_input_delay {*}$ring -max 3300 [get_ports {scan_in[15]}]
-  set_output_delay {*}$core -max 3300 $core_scan_out
-  set_output_delay {*}$ring -max 3300 [get_ports {scan_out[15]}]
+if {$test_clock} {
+  set_input_delay {*}$core -max 3400 $core_scan_in
+  set_input_delay {*}$ring -max 3400 [get_ports {scan_in[15]}]
+  set_output_delay {*}$core -max 3500 $core_scan_out
+  set_output_delay {*}$ring -max 3400 [get_ports {scan_out[15]}]
 } else {
-  set_input_delay {*}$core -max 550 $core_scan_in
-  set_input_delay {*}$ring -max 1800 [get_ports {scan_in[15]}]
-  set_output_delay {*}$core -max 550 $core_scan_out
-  set_output_delay {*}$ring -max 1800 [get_ports {scan_out[15]}]
+  set_input_delay {*}$core -max 650 $core_scan_in
+  set_input_delay {*}$ring -max 1850 [get_ports {scan_in[15]}]
+  set_output_delay {*}$core -max 770 $core_scan_out
+  set_output_delay {*}$ring -max 1850 [get_ports {scan_out[15]}]
 }
 set_input_delay {*}$core -min -50 $core_scan_in
-set_input_delay {*}$ring -min -200 [get_ports {scan_in[15]}]
 set_output_delay {*}$core -min -50 $core_scan_out
-set_output_delay {*}$ring -min -200 [get_ports {scan_out[15]}]
+set_output_delay {*}$ring -min -60 [get_ports {scan_out[15]}]
+
+# The ring chain's input keeps room for a ring tree that trails the core
+# tree, as it did by up to 190 ps in shift before the ring tree had an
+# arrival target. Its hold buffers cost nothing in the ring or test cycle.
+set_input_delay {*}$ring -min [expr {$test_clock ? -170 : -100}] [get_ports {scan_in[15]}]
 
 # RESETS AND TEST CONTROLS
-# In shift the tester drives both resets on the test clock, and they reach
-# the flops past the synchronizers, so they are timed like the scan pins.
-# In func they are asynchronous and enter through two-flop synchronizers,
-# so they are bounded without clock latency and have no hold check.
-# The zero input delays give each reset its clock, so that the timer counts
-# the first stages as constrained.
-if {$mode eq "shift"} {
-  set_input_delay {*}$core -max 3300 [get_ports rst_n]
+# In shift and capture the tester drives both resets on the test clock, and
+# they reach the flops past the synchronizers, so they are timed like the
+# scan pins. In func they are asynchronous and enter through two-flop
+# synchronizers, so they are bounded without clock latency and have no hold
+# check. The zero input delays give each reset its clock, so that the timer
+# counts the first stages as constrained.
+# ring_rst_n comes straight from a top port like rst_n and takes its -50 ps.
+# At -200 ps its hold buffers sat on the wire into the ring reset
+# synchronizer and broke the functional 1,000 ps bound.
+if {$test_clock} {
+  set_input_delay {*}$core -max 3400 [get_ports rst_n]
   set_input_delay {*}$core -min -50 [get_ports rst_n]
-  set_input_delay {*}$ring -max 3300 [get_ports ring_rst_n]
-  set_input_delay {*}$ring -min -200 [get_ports ring_rst_n]
+  set_input_delay {*}$ring -max 3400 [get_ports ring_rst_n]
+  set_input_delay {*}$ring -min -50 [get_ports ring_rst_n]
 } elseif {$mode eq "flow"} {
   # The flow times the resets and test controls as shift does, so that the
   # reset bypass and the scan enable get hold repair. They change on the
@@ -132,7 +169,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -max 0 $test_controls
   set_input_delay {*}$core -min -50 $test_controls
   set_input_delay {*}$ring -max 0 [get_ports ring_rst_n]
-  set_input_delay {*}$ring -min -200 [get_ports ring_rst_n]
+  set_input_delay {*}$ring -min -50 [get_ports ring_rst_n]
   set_multicycle_path -setup 10 -from $test_controls -to [get_clocks clk]
   set_multicycle_path -hold 9 -from $test_controls -to [get_clocks clk]
 } else {
@@ -142,10 +179,28 @@ if {$mode eq "shift"} {
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }
 
+# The port resets also reach the synchronizers' first stages as data. In shift
+# those flops take their scan input, so their hold check there is left out,
+# and the hold buffers that the shift budget calls for go on the bypass to the
+# rest of each domain and never on the functional path into a first stage.
+# The flow takes the same exception, since in func these paths have no hold
+# check at all. The scan flush simulation, which shifts every chain with the
+# resets toggling through the functional logic, is the test that a first
+# stage's D pin never reaches a chain in shift.
+if {$mode in {shift flow}} {
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}] \
+    -to [get_pins {u_core_reset_sync.u_sync.sync_first*/D u_ring_reset_sync.u_sync.sync_first*/D}]
+}
+
 # RING NODE CROSSING
 # These are the only paths between clk and ring_clk. Each is bounded to one
 # core cycle without clock latency and has no hold check, and each names the
 # registers at both ends, so that the scan paths through them stay timed.
+# In capture both ends take the same test clock edge, so these paths keep
+# their full setup and hold checks and none of the exceptions below applies.
+if {$mode eq "capture"} {
+  return
+}
 
 # Request, acknowledge and core availability cross through two-flop
 # synchronizers, which take any arrival, so only the wire into the first

@@ -1,7 +1,9 @@
 # MODE
 # Sign-off names the mode in SIGNOFF_MODE. The flow reads this file without
 # it, holds test_mode at 0 and leaves scan_en free, so that placement and
-# repair see the shift paths beside the functional ones.
+# repair see the shift paths beside the functional ones. The flat timing
+# script also names capture (test_mode 1, scan_en 0), which sign-off does not
+# run.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -11,13 +13,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CORE CLOCK
-set core_period [expr {$mode eq "shift" ? 10000 : 1000}]
+set test_clock [expr {$mode in {shift capture}}]
+set core_period [expr {$test_clock ? 10000 : 1000}]
 create_clock -name clk -period $core_period [get_ports clk]
 
 # RING CLOCK
-# In shift u_clock_mux drives the ring domain from clk, here and in every
-# partition, so ring_clk reaches no register and is not declared.
-if {$mode ne "shift"} {
+# In shift and capture u_clock_mux drives the ring domain from clk, here and
+# in every partition, so ring_clk reaches no register and is not declared.
+if {!$test_clock} {
   create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 }
 
@@ -34,6 +37,10 @@ if {$mode eq "func"} {
   # Scan shift on clk, with the resets taken straight from the pins
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+  # Scan capture, one clk pulse into the functional paths of both domains
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
 } else {
   # The flow keeps clk out of the ring domain by holding the clk side of
   # u_clock_mux at 0. Left free, it would let clk reach the ring flops beside
@@ -62,7 +69,7 @@ if {![info exists ::env(TIMING_VIEW)]} {
 # Budgets count from the mean clock arrival at the top's own registers.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
-if {$mode eq "shift"} {
+if {$test_clock} {
   set ring $core
 } else {
   set ring [at_mean_arrival ring_clk]
@@ -117,7 +124,7 @@ set ring_scan_out [get_ports [lmap bit $ring_chains {format {scan_out[%d]} $bit}
 
 # In func each chain shows its last flop at scan_out, on that flop's clock,
 # so the scan pins keep the share of the period that they have in shift.
-if {$mode eq "shift"} {
+if {$test_clock} {
   set_input_delay {*}$core -max 3000 [get_ports {scan_in[*]}]
   set_output_delay {*}$core -max 3000 [get_ports {scan_out[*]}]
 } else {
@@ -144,24 +151,42 @@ if {$mode eq "flow"} {
 }
 
 # RESETS
-# In shift the tester drives both resets on the test clock, and they reach
-# the flops past the synchronizers, so they are timed like the scan pins.
+# In shift and capture the tester drives both resets on the test clock, and
+# they reach the flops past the synchronizers, so they are timed like the
+# scan pins.
 # Otherwise they are asynchronous and enter through two-flop synchronizers
 # here and in every partition, so they are bounded without clock latency and
 # have no hold check.
 # The zero input delays give each reset its clock, so that the timer counts
 # the first stages as constrained.
-if {$mode eq "shift"} {
+if {$test_clock} {
   set_input_delay {*}$core -max 3000 [get_ports {rst_n ring_rst_n}]
   set_input_delay {*}$core -min 0 [get_ports {rst_n ring_rst_n}]
 } else {
   # The bound runs from the pin itself. Counted from the mean clock arrival,
   # as the port budgets are, it lost 350 ps of the core cycle to the ring
   # tree's arrival before the reset left the top.
+  #
+  # rst_n is bounded to one core period into every first stage, so every
+  # instance sees the release in the same core cycle and leaves reset at most
+  # one cycle after the others, the synchronizer's own uncertainty. A tile
+  # sends nothing for 64 cycles after its release, so any order within that
+  # spread is safe. ring_rst_n is bounded to one ring period: every node then
+  # leaves reset within two ring cycles of the top node, which holds
+  # ring_in_ready low for 8.
   set_input_delay 0 -clock clk [get_ports rst_n]
   set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
+
+# The resets also reach the synchronizers' first stages as data, which the
+# scan flops do not sample in shift, so as in the partitions the hold check
+# there is left out and no hold buffer goes on the functional path.
+if {$mode eq "shift"} {
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}] \
+    -to [get_pins {u_core_reset_sync.u_sync.sync_first*/D u_ring_reset_sync.u_sync.sync_first*/D}]
 }
 
 # RING NODE CROSSING
@@ -171,7 +196,12 @@ if {$mode eq "shift"} {
 # shift both ends run on clk, and the paths end at D pins that the scan flops
 # do not sample while scan_en is 1. The scan flush simulation shifts every
 # chain through these registers with the functional logic running, and is the
-# test that a value at those D pins never reaches a chain in shift.
+# test that a value at those D pins never reaches a chain in shift. In capture
+# the D pins are sampled on that one edge, so these paths keep their full
+# setup and hold checks and none of the exceptions below applies.
+if {$mode eq "capture"} {
+  return
+}
 
 # Request, acknowledge and core availability cross through two-flop
 # synchronizers, which take any arrival, so only the wire into the first

@@ -329,63 +329,146 @@ The top tree is built in three steps:
 Partition port budgets
 ----------------------
 
-Every partition port is registered at its pin, so a partition input sees a
-top register's clock-to-output and wire, offset by the arrival difference
-between the two branches. Budgets count from the mean clock arrival at the
-partition's own registers, and are built from these terms:
+Every partition port is registered at its pin, so a partition input sees the
+clock-to-output and route of a register outside, offset by the arrival
+difference between the two branches. Budgets count from the mean clock
+arrival at the partition's own registers. The clock plan gives these terms:
 
 - S, 70 ps of branch and corner spread (30 ps between branches, 40 ps
-  between corners).
+  between corners). The ring tree is balanced to an arrival target like the
+  core tree, and in test mode to the core target itself, so S also covers
+  the ring pins. It replaces the 150 ps of ring spread that an untargeted
+  ring tree needed.
 - 5% OCV on the uncommon parts of two branches of about 450 ps, about 25 ps.
-- A top register's clock-to-output, about 60 ps at SS.
-- A route from a top station to a partition pin, up to 100 ps.
-- The top's port buffer and wire, about 50 ps where the partition sits right
-  behind the port.
-- A scan route across the die, about 150 ps.
-- R, 150 ps of spread on the ring tree, which has no arrival target: S plus
-  about 80 ps for the partition's own ring insertion.
+- For a pin fed straight from a top port, the top's port budget, the top's
+  path to the pin, and the branch term of S between the partition's mean and
+  the top's reference (the mean over every register of the design).
 
-The minimum delays are -(S + OCV), about -95 ps, so -100 ps on pins that
-face a top register, and -(R + OCV), about -175 ps, so -200 ps on
-ring-domain pins. Each partition therefore closes hold on its own pins.
+The numbers were measured in the placed contexts of the second routed top
+(Clock tree, routing and sign-off of the top, run 7), with the flat timing of
+run flat_7: all four tile instances and u_link_select, SS and FF, func and
+shift. For every pin we took the arrival at the first cell behind an input,
+or the external requirement at the driver of an output, against the
+partition's mean, and split it into the facing register's clock offset and
+the data part. The mean arrival of each branch's registers, less the
+design-wide mean in ps, was (ring branches in func against the ring mean):
 
-Pins driven straight from a top port, or driving one, have no top register
-behind them. The top's port budget already counts from the mean arrival at
-every register of the design, so only the branch term of S (30 ps) and the
-OCV on one branch (about 15 ps) separate the partition's mean from it. Their
-window is the top budget plus the port buffer (about 30 ps at SS, since the
-partition sits right behind its ports) on the late side and -(30 + 15) ps,
-rounded to -50 ps, on the early side. The first routed tile showed why this
-matters: with -100 and 570 ps on the depth inputs, the hold buffers that FF
+=============================== =========== =========== =========== ===========
+Branch                          func SS     func FF     shift SS    shift FF
+=============================== =========== =========== =========== ===========
+tiles, ``clk``                  -7 to +4    -2 to +8    -11 to +1   -3 to +7
+u_link_select, ``clk``          +4          -15         0           -16
+top level stations              +21         +5          +17         +3
+top stations of u_link_select   0           -18         -3          -19
+tiles, ``ring_clk``             -26 to +90  -25 to +85  +72 to +189 +15 to +124
+u_link_select, ``ring_clk``     -29         -28         +69         +12
+=============================== =========== =========== =========== ===========
+
+The core branches stayed within the plan, and the facing registers of every
+core pin sat within 58 ps of the partition's mean. The ring branches did
+not: in func u_tile3's ring registers arrived 90 ps after the ring mean, and
+in shift the ring trees trailed the core tree by up to 189 ps. The budgets
+are derived from these measurements as follows:
+
+- Pins that face a register take -(S + OCV), about -95 ps, so -100 ps, and
+  each partition closes hold on its own pins. This now includes the ring
+  pins, which had -200 ps.
+- The maximum of a core pin is its worst context plus at least 20 ps. For
+  the ring pins the measured ring offset is replaced by S + OCV before the
+  20 ps are added.
+- Pins straight from a top port (``depth_*``, ``lookup_ready``, the scan
+  pins, and both resets in shift) take their measured data part, which
+  holds the top's budget, path and the reference's own OCV, plus or minus
+  the 30 ps branch term. With the ring tree on the core target in test mode,
+  ``ring_rst_n`` joins this class in shift. At -200 ps its hold buffers sat
+  on the wire into the ring reset synchronizer's first stage and broke the
+  functional 1,000 ps reset bound by 295 ps in the flat timing.
+- The ring chain's scan input keeps room for a trailing ring tree (-170 ps
+  in shift), since its hold buffers cost nothing in the 10 ns cycle.
+- The top's register of ``u_broadcast_station.in_ready`` moves to a branch
+  balanced to the mean. It is one of 913 top registers and 17,984 in the
+  design, so it moves the references by under 0.1 ps, and no partition pin
+  faces it.
+
+A budget window must leave the partition room to meet setup at SS with the
+hold buffers that its minimum needs at FF. The first routed tile showed the
+risk: with -100 and 570 ps on the depth inputs, the hold buffers that FF
 needed (about 110 ps there, and 2.5 times as long at SS) no longer fitted
 into the setup window, and the depth inputs missed setup by 17 ps and hold
-by 79 ps.
+by 79 ps. Each new window was therefore timed on the partition's final
+layout. Where a wider maximum leaves negative setup slack on the present
+buffers, the hold surplus that the window leaves at FF is traded at 2.4 ps
+of SS delay for each ps, an estimate. This is why the depth inputs take
+-40 ps rather than -50 ps: at -40 ps the tile keeps 7 ps of hold and an
+estimated 33 ps of setup, and at -50 ps it keeps -3 ps of hold and 9 ps of
+setup. The tile's core scan inputs in func are the tightest window, with an
+estimated 2 ps of setup once re-padded.
 
-=========================================== ========= ======== ======== ==============================
-Pins                                        Clock     Min ps   Max ps   Maximum from
-=========================================== ========= ======== ======== ==============================
-tile ``depth_*``                            clk       -50      520      450 + 30 + 30 + 10, rounded up
-tile ``level_*``                            clk       -100     300      60 + 100 + 70 + 25, rounded up
-link select ``rx_*``, ``lookup_valid``,     clk       -100     300      as for ``level_*``
-``lookup_dest``, ``result_*``
-link select ``lookup_ready``                clk       -50      520      400 + 50 + 70
-``ring_in_*``, ``ring_out_*``, ``node_id``  ring_clk  -200     500      60 + 150 + 150 + 25, rounded up
-core scan bits in func                      clk       -50      550      300 + 150 + 70, rounded up
-ring scan bit in func                       ring_clk  -200     1800     1500 + 150 + 150
-core scan bits in shift                     test clk  -50      3300     3000 + 150 + 150
-ring scan bit and ``ring_rst_n`` in shift   test clk  -200     3300     3000 + 150 + 150
-``rst_n`` in shift                          test clk  -50      3300     3000 + 150 + 150
-=========================================== ========= ======== ======== ==============================
+Budgets of fcu_tile, with the worst slack of run 7's contexts (over every
+instance, bit, corner and the modes named) against the old and the new
+budget, and the margin once the ring offsets follow the new clock plan:
 
-The station-facing budgets are rounded up to 300 ps, and the ring and func
-scan budgets up to 10% and 55% of their periods, so the partitions keep some
-margin over the terms. u_link_select's ``lookup_ready`` drives the top's
-``lookup_ready`` port directly, so its budget is the top port's 400 ps plus
-the port buffer and the spread. Its ``rx_ready`` ends at the top's receive
-station. The top's own scan ports carry 300 ps on core chains and 1,500 ps on
-its ring chain in func, the same 30% share of the period as in shift. The
-flat timing script checks each partition's budgets against every placed
-context.
+===================================== ========== ============ ============ ======== ======== ======
+Pins                                  Clock      Old min/max  New min/max  Run 7,   Run 7,   Margin
+                                                 ps           ps           old ps   new ps   ps
+===================================== ========== ============ ============ ======== ======== ======
+``depth_valid``                       clk        -50/520      -40/540      1.0      21.0     21.0
+``depth_data``                        clk        -50/520      -40/590      -41.3    25.7     25.7
+``depth_ready``                       clk        -50/520      -50/520      45.9     45.9     45.9
+``level_ready``                       clk        -100/300     -100/420     -90.9    29.1     29.1
+``level_data``                        clk        -100/300     -100/640     -312.7   27.3     27.3
+``level_valid``                       clk        -100/300     -100/690     -367.5   22.5     22.5
+``ring_in_*``, ``node_id``            ring_clk   -200/500     -100/1200    -484.3   134.8    69.6
+``ring_out_*``                        ring_clk   -200/500     -100/1200    -590.0   110.0    100.3
+``scan_in`` (core chains), func       clk        -50/550      -50/650      -55.0    45.0     45.0
+``scan_out`` (core chains), func      clk        -50/550      -50/770      -173.0   47.0     47.0
+``scan_in[15]``, func                 ring_clk   -200/1800    -100/1850    25.1     29.8     23.7
+``scan_out[15]``, func                ring_clk   -200/1800    -60/1850     35.5     85.5     31.2
+``scan_in`` (core chains), shift      test clk   -50/3300     -50/3400     -8.6     60.3     60.3
+``scan_out`` (core chains), shift     test clk   -50/3300     -50/3500     -119.3   80.7     80.7
+``scan_in[15]``, shift                test clk   -200/3300    -170/3400    50.5     20.5     66.0
+``scan_out[15]``, shift               test clk   -200/3300    -60/3400     -55.9    44.1     88.0
+``rst_n``, shift                      test clk   -50/3300     -50/3400     -0.5     99.5     99.5
+``ring_rst_n``, shift                 test clk   -200/3300    -50/3400     93.3     112.8    26.0
+===================================== ========== ============ ============ ======== ======== ======
+
+Budgets of fcu_link_select, in the same form:
+
+===================================== ========== ============ ============ ======== ======== ======
+Pins                                  Clock      Old min/max  New min/max  Run 7,   Run 7,   Margin
+                                                 ps           ps           old ps   new ps   ps
+===================================== ========== ============ ============ ======== ======== ======
+``rx_*``, ``lookup_valid``,           clk        -100/300     -100/300     121.4    121.4    121.4
+``lookup_dest`` (inputs)
+``result_*``, ``rx_ready``            clk        -100/300     -100/300     78.4     78.4     78.4
+``lookup_ready``                      clk        -50/520      -50/520      74.0     74.0     74.0
+``ring_in_*``                         ring_clk   -200/500     -100/1200    -526.3   173.7    300.1
+``ring_out_*``                        ring_clk   -200/500     -100/1200    200.5    100.5    28.2
+``scan_in`` (core chains), func       clk        -50/550      -50/550      41.7     41.7     41.7
+``scan_out`` (core chains), func      clk        -50/550      -50/550      76.4     76.4     76.4
+``scan_in[15]``, func                 ring_clk   -200/1800    -100/1850    217.4    118.5    61.0
+``scan_out[15]``, func                ring_clk   -200/1800    -60/1850     222.8    82.8     80.3
+``scan_in`` (core chains), shift      test clk   -50/3300     -50/3300     44.9     44.9     44.9
+``scan_out`` (core chains), shift     test clk   -50/3300     -50/3300     75.2     75.2     75.2
+``scan_in[15]``, shift                test clk   -200/3300    -170/3400    129.0    99.0     136.4
+``scan_out[15]``, shift               test clk   -200/3300    -60/3400     199.1    117.2    74.9
+``rst_n``, shift                      test clk   -50/3300     -50/3400     116.5    116.5    116.5
+``ring_rst_n``, shift                 test clk   -200/3300    -50/3400     208.1    58.1     64.7
+===================================== ========== ============ ============ ======== ======== ======
+
+A pin without a mode takes the same budget in func and shift. In capture
+(``test_mode`` = 1, ``scan_en`` = 0) the pins take their shift budgets,
+since the same 10 ns test clock drives both trees. The level outputs get
+most of the cycle because the level station's input logic and the route
+through the channel take 550 to 650 ps in the top, which leaves the tile
+about 300 ps. The tile's ring outputs carry the ring's hold buffers and a
+route across the die to u_link_select, hence 1,200 ps of the ring's 5 ns.
+Under the old budgets 285 of 1,271 pin contexts broke at func SS in run 7.
+Under the new ones every pin group holds there, and the margin column shows
+what is left once the ring branches are balanced. The flat timing script
+checks each partition's budgets against every placed context, and passes
+over inputs that a partition never reads only where its sign-off
+configuration allows them as unread.
 
 The flow times a partition in a third mode of its own. It leaves
 ``test_mode`` and ``scan_en`` free and gives the resets and test controls

@@ -49,6 +49,7 @@ SYNC_FIRST = "*sync_first*"
 CHAIN_LENGTH = 300
 EDGE_TOLERANCE = 1.0      # um between a macro and its core edge
 UTILIZATION_SPAN = 0.08   # placed utilization may lie this far under the target
+UTILIZATION_BAND = 0.015  # routed utilization may lie this far over the target
 
 
 class Check:

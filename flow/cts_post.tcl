@@ -83,6 +83,87 @@ foreach entry $::sram_clock_pins {
 
 global_connect
 
+# GATE GROUP TRIM
+# A gate copy with a few registers drives less wire than a full one, and one
+# of five registers arrived 37 ps ahead of the rest at SS. Every gate whose
+# registers arrive early by at least a stage against the mean of all
+# registers of its clock gets delay buffers ahead of its clock pin, as many
+# whole stages as fit into the gap. Each round legalizes and measures again.
+proc slow_arrival { pin } {
+  set latest {}
+  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ slow \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock] } {
+      if { ![dict exists $latest $clock] || [$path arrival] > [dict get $latest $clock] } {
+        dict set latest $clock [$path arrival]
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_CELL)]
+set step [expr { $::env(CLOCK_DELAY_PS) * 1e-12 }]
+set trimmed 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  detailed_placement
+  estimate_parasitics -placement
+  report_worst_slack -max
+
+  set all {}
+  set gate_means {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set driver [[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput]
+    dict for {clock arrival} [slow_arrival [get_full_name $pin]] {
+      dict lappend all $clock $arrival
+      if { $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]] } {
+        dict lappend gate_means [list $clock [[$driver getInst] getName]] $arrival
+      }
+    }
+  }
+  set changed 0
+  dict for {key times} $gate_means {
+    lassign $key clock name
+    set clock_times [dict get $all $clock]
+    set mean [expr { [tcl::mathop::+ {*}$clock_times] / [llength $clock_times] }]
+    set early [expr { $mean - [tcl::mathop::+ {*}$times] / [llength $times] }]
+    set count [expr { int(floor($early / $step)) }]
+    if { $count < 1 } {
+      continue
+    }
+    puts [format "round %d %-50s %5.1f ps early, %d stages" $round $name [expr { $early * 1e12 }] $count]
+    set gate [[ord::get_db_block] findInst $name]
+    set input [$gate findITerm CLK]
+    lassign [$input getAvgXY] found x y
+    for { set stage 0 } { $stage < $count } { incr stage } {
+      incr trimmed
+      set buffer [odb::dbInst_create [ord::get_db_block] $delay_master ${name}_trim$trimmed]
+      [$buffer findITerm A] connect [$input getNet]
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_trim${trimmed}_clk]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    set changed 1
+  }
+  if { !$changed } {
+    break
+  }
+}
+puts "Gate trim buffers: $trimmed"
+
 # TIMING REPAIR
 # The port budgets count from the mean arrival of the built tree, so the
 # constraints are read again before repair.

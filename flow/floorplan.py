@@ -14,7 +14,9 @@ CORE_MARGIN = 1.08
 CHANNEL = 8.0
 
 # Area added to the scan netlist by port buffers, repair, the clock tree and
-# hold buffers, as a share of the standard cell area.
+# hold buffers, as a share of the standard cell area. The tile takes the
+# growth of its first routed layout (3,543 to 3,839 um2), because its outline
+# must stay within the die area goal at its planned utilization.
 GROWTH = 0.10
 
 SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
@@ -22,6 +24,7 @@ SCAN_TWIN = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 LEVELS = {
     "fcu_tile": {
         "utilization": 0.54,
+        "growth": 0.083,
         "aspect": 2.0,              # height over width
         "macro": "fakeram7_64x28",
         "macro_count": 4,
@@ -121,10 +124,16 @@ def partition_outline(level, counts, sizes, report):
         sys.exit(f"floorplan.py: {level} has {macros.get(plan['macro'], 0)} x {plan['macro']}, "
                  f"expected {plan['macro_count']}")
     macro_area = plan["macro_count"] * macro_width * macro_height
-    standard_final = (standard + scan_delta) * (1.0 + GROWTH)
+    growth = plan.get("growth", GROWTH)
+    standard_final = (standard + scan_delta) * (1.0 + growth)
     core_area = (standard_final + macro_area) / plan["utilization"]
 
-    core_width = snap_up(math.sqrt(core_area / plan["aspect"]), GRID_X)
+    # Widths within a few grid steps of the planned aspect, keeping the one
+    # with the smallest die
+    middle = snap(math.sqrt(core_area / plan["aspect"]), GRID_X)
+    candidates = [middle + step * GRID_X for step in range(-4, 5)]
+    core_width = min(candidates, key=lambda width: (width + 2 * CORE_MARGIN)
+                     * (snap_up(core_area / width, GRID_Y) + 2 * CORE_MARGIN))
     core_height = snap_up(core_area / core_width, GRID_Y)
     halo_x, halo_y = plan["halo"]
     if level == "fcu_tile":
@@ -141,7 +150,7 @@ def partition_outline(level, counts, sizes, report):
         f"SLVT cells                {slvt} ({100.0 * slvt / total:.1f}%)",
         f"standard cell area        {standard:.1f} um2",
         f"scan flop swap            +{scan_delta:.1f} um2",
-        f"growth allowance          +{100 * GROWTH:.0f}% = {(standard + scan_delta) * GROWTH:.1f} um2",
+        f"growth allowance          +{100 * growth:.1f}% = {(standard + scan_delta) * growth:.1f} um2",
         f"macros                    {plan['macro_count']} x {plan['macro']} "
         f"({macro_width} x {macro_height} um) = {macro_area:.1f} um2",
         f"utilization target        {100 * plan['utilization']:.0f}%",

@@ -10,8 +10,13 @@ export CTS_ARGS = -clk_nets {clk ring_clk} -sink_clustering_enable -repair_clock
 export CLOCK_GATE_CELL = ICGx8DC_ASAP7_75t_L
 
 # A gate group wider than 60 um of half perimeter left 134 of the tile's
-# clock pins over the 60 ps slew limit at TT.
-export CLOCK_GATE_SPAN = 60
+# clock pins over the 60 ps slew limit at TT, and at 60 um one copy with two
+# clusters of registers 40 um apart still reached 102 ps. Groups of at most
+# 40 um leave some copies with a handful of registers, which arrive early
+# and are trimmed after the tree is built.
+export CLOCK_GATE_SPAN = 40
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_PS = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

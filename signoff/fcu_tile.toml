@@ -16,19 +16,25 @@ name = "shift"
 sdc = ["constraints/fcu_tile.sdc"]
 
 # PORT BUDGETS
-# Every data pin is registered inside the partition. Pins that face a top
-# register take minimum delays of -100 ps, so that the partition closes hold
-# on its own pins against 70 ps of branch and corner spread (150 ps on the
-# ring tree) with 5% OCV. Pins fed straight from a top port see only the
-# port buffer less the spread, and take -50 ps.
+# Every data pin is registered inside the partition, and each budget holds in
+# the partition's placed contexts of the flat timing with at least 20 ps to
+# spare. Pins that face a register take minimum delays of -100 ps, the branch
+# and corner spread with 5% OCV (the ring tree is balanced like the core
+# tree). Pins fed straight from a top port see only the branch term and take
+# -40 to -60 ps, except the ring chain's scan input, which keeps room for a
+# trailing ring tree. The constraints file gives the same numbers.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = ["depth_valid", "depth_data"]
-input_ns = [-0.05, 0.52]
+name = ["depth_valid"]
+input_ns = [-0.04, 0.54]
+
+[[timing.port]]
+name = ["depth_data"]
+input_ns = [-0.04, 0.59]
 
 [[timing.port]]
 name = ["depth_ready"]
@@ -36,69 +42,68 @@ output_ns = [-0.05, 0.52]
 
 [[timing.port]]
 name = ["level_ready"]
-input_ns = [-0.1, 0.3]
+input_ns = [-0.1, 0.42]
 
 [[timing.port]]
-name = ["level_valid", "level_data"]
-output_ns = [-0.1, 0.3]
+name = ["level_data"]
+output_ns = [-0.1, 0.64]
+
+[[timing.port]]
+name = ["level_valid"]
+output_ns = [-0.1, 0.69]
 
 [[timing.port]]
 name = ["ring_in_*", "node_id"]
-input_ns = [-0.2, 0.5]
+input_ns = [-0.1, 1.2]
 
 [[timing.port]]
 name = ["ring_out_*"]
-output_ns = [-0.2, 0.5]
+output_ns = [-0.1, 1.2]
 
 [[timing.port]]
 name = ["scan_in[15]"]
 modes = ["func"]
-input_ns = [-0.2, 1.8]
+input_ns = [-0.1, 1.85]
 
 [[timing.port]]
 name = ["scan_out[15]"]
 modes = ["func"]
-output_ns = [-0.2, 1.8]
+output_ns = [-0.06, 1.85]
 
 [[timing.port]]
 name = ["scan_in[15]"]
 modes = ["shift"]
-input_ns = [-0.2, 3.3]
+input_ns = [-0.17, 3.4]
 
 [[timing.port]]
 name = ["scan_out[15]"]
 modes = ["shift"]
-output_ns = [-0.2, 3.3]
+output_ns = [-0.06, 3.4]
 
 [[timing.port]]
-name = ["rst_n"]
+name = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
-input_ns = [-0.05, 3.3]
-
-[[timing.port]]
-name = ["ring_rst_n"]
-modes = ["shift"]
-input_ns = [-0.2, 3.3]
+input_ns = [-0.05, 3.4]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [-0.05, 0.55]
+input_ns = [-0.05, 0.65]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [-0.05, 0.55]
+output_ns = [-0.05, 0.77]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [-0.05, 3.3]
+input_ns = [-0.05, 3.4]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [-0.05, 3.3]
+output_ns = [-0.05, 3.5]
 
 # MACROS
 [[macro]]

@@ -5,6 +5,15 @@ foreach entry $::partition_clock_pins {
   $iterm connect $net
 }
 
+# CLOCK MUX
+# The test side of u_clock_mux is fed from the clk port's net, ahead of the
+# core tree's root buffer.
+set block [ord::get_db_block]
+set port_net [[$block findBTerm clk] getNet]
+foreach iterm $::mux_clock_pins {
+  $iterm connect $port_net
+}
+
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
 estimate_parasitics -placement
@@ -134,46 +143,68 @@ proc delay_chain { tail loads count name } {
   return $tail
 }
 
-# The target is the latest group of the first measurement, so that it does
-# not move as chains are added or shortened. A chain stage's delay is first taken from
-# CLOCK_DELAY_PS and then measured on each group's own chain.
-set steps {}
-set targets {}
-set previous {}
-for { set round 1 } { $round <= 4 } { incr round } {
-  # The chains are legalized before they are measured. Measured where they
-  # were dropped, in the full channel under the tiles, u_level_station2 read
-  # 410 ps at the tree and 540 ps once routed.
-  detailed_placement
-  estimate_parasitics -placement
+# TEST MODE
+# The ring domain's tree is balanced as test mode clocks it, from clk through
+# u_clock_mux, so that in scan every ring register of every instance meets
+# the core arrival target. Both clocks then share one target. The ring tree
+# below the mux is common to both modes, so its branches stay balanced to
+# each other in func.
+set mux_clock_side [get_pins -of_objects \
+  [get_cells -of_objects [get_pins -of_objects [get_nets ring_clock] -filter "direction==output"]] \
+  -filter "direction==input && lib_pin_name==B"]
+proc test_mode_clocks { enable } {
+  if { $enable } {
+    unset_case_analysis $::mux_clock_side
+    set_case_analysis 1 [get_ports test_mode]
+  } else {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis 0 $::mux_clock_side
+  }
+}
+set ::mux_clock_side $mux_clock_side
 
-  # The arrivals are read from the timer's graph, which a report fills.
-  report_worst_slack -max
-  set changed 0
-  foreach pin {clk ring_clk} {
+# The target is the latest group of the first measurement, so that it does
+# not move as chains are added or shortened. A chain stage's delay is first
+# taken from CLOCK_DELAY_PS and then measured on each group's own chain.
+set ::steps {}
+set ::previous {}
+set ::target {}
+proc balance { groups_name insertion rounds } {
+  upvar 1 $groups_name groups
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    # The chains are legalized before they are measured. Measured where they
+    # were dropped, in the full channel under the tiles, u_level_station2
+    # read 410 ps at the tree and 540 ps once routed.
+    detailed_placement
+    estimate_parasitics -placement
+
+    # The arrivals are read from the timer's graph, which a report fills.
+    report_worst_slack -max
+    set changed 0
     set arrivals {}
-    dict for {name group} [dict get $groups $pin] {
-      dict set arrivals $name [group_arrival $group $insertion]
+    foreach pin {clk ring_clk} {
+      dict for {name group} [dict get $groups $pin] {
+        dict set arrivals [list $pin $name] [group_arrival $group $insertion]
+      }
     }
-    if { ![dict exists $targets $pin] } {
-      dict set targets $pin [tcl::mathfunc::max {*}[dict values $arrivals]]
+    if { $::target eq "" } {
+      set ::target [tcl::mathfunc::max {*}[dict values $arrivals]]
     }
-    set target [dict get $targets $pin]
-    dict for {name arrival} $arrivals {
-      set key [list $pin $name]
-      if { [dict exists $previous $key] } {
-        lassign [dict get $previous $key] before added
+    dict for {key arrival} $arrivals {
+      lassign $key pin name
+      if { [dict exists $::previous $key] } {
+        lassign [dict get $::previous $key] before added
         set measured [expr { ($arrival - $before) / $added }]
         if { $measured > 1e-12 } {
-          dict set steps $key $measured
+          dict set ::steps $key $measured
         }
       }
-      set step [expr { [dict exists $steps $key] ? [dict get $steps $key] : $::env(CLOCK_DELAY_PS) * 1e-12 }]
-      set early [expr { $target - $arrival }]
+      set step [expr { [dict exists $::steps $key] ? [dict get $::steps $key] : $::env(CLOCK_DELAY_PS) * 1e-12 }]
+      set early [expr { $::target - $arrival }]
       set count [expr { int(floor($early / $step + 0.5)) }]
       puts [format "round %d %-8s %-28s %6.1f ps, %6.1f ps early, %4.1f ps a stage, %d stages" $round $pin $name \
         [expr { $arrival * 1e12 }] [expr { $early * 1e12 }] [expr { $step * 1e12 }] $count]
-      dict unset previous $key
+      dict unset ::previous $key
       lassign [dict get $groups $pin $name] kind tail loads
       if { $count < 0 } {
         # Late by more than half a stage: the chain's last stage comes out.
@@ -189,7 +220,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
           odb::dbNet_destroy $tail
           incr ::chains -1
           dict set groups $pin $name [list $kind $input $loads]
-          dict set previous $key [list $arrival -1]
+          dict set ::previous $key [list $arrival -1]
           set changed 1
         }
         continue
@@ -199,14 +230,65 @@ for { set round 1 } { $round <= 4 } { incr round } {
       }
       set tail [delay_chain $tail $loads $count [regsub -all {[/.]} [string map {_branch_net ""} $name] _]]
       dict set groups $pin $name [list $kind $tail $loads]
-      dict set previous $key [list $arrival $count]
+      dict set ::previous $key [list $arrival $count]
       set changed 1
     }
-  }
-  if { !$changed } {
-    break
+    if { !$changed } {
+      break
+    }
   }
 }
+
+test_mode_clocks 1
+balance groups $insertion 4
+
+# LEAF GROUPS
+# Inside a branch the tree builder leaves small leaves early: the port
+# register u_broadcast_station.in_ready sat alone on a leaf 55 ps ahead of
+# the mean at SS. Every leaf net of a register branch is measured against
+# the same target and delayed by whole stages where it is early.
+proc leaf_nets { net } {
+  set leaves {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDF|DFF|DHL|DLL)} $master] } {
+      set registers 1
+    } elseif { ![string match ICG* $master] } {
+      set output [$inst getFirstOutput]
+      if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+        lappend leaves {*}[leaf_nets [$output getNet]]
+      }
+    }
+  }
+  if { $registers } {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+set leaf_groups {clk {} ring_clk {}}
+foreach pin {clk ring_clk} {
+  dict for {name group} [dict get $groups $pin] {
+    lassign $group kind tail loads
+    if { $kind ne "registers" } {
+      continue
+    }
+    foreach leaf [leaf_nets $tail] {
+      if { $leaf eq $tail } {
+        continue
+      }
+      set leaf_loads [lmap load [$leaf getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }]
+      dict set leaf_groups $pin [$leaf getName] [list registers $leaf $leaf_loads]
+    }
+  }
+}
+balance leaf_groups $insertion 3
+test_mode_clocks 0
 puts "Clock delay buffers: $::chains"
 detailed_placement
 

@@ -37,6 +37,7 @@ set clock_net [[$block findBTerm clk] getNet]
 set ring_net [[[$block findInst u_tile0] findITerm ring_clk] getNet]
 set ::partition_clock_pins {}
 set ::register_branches {}
+set ::mux_clock_pins {}
 set branch_nets {}
 
 foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
@@ -78,8 +79,14 @@ foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
       continue
     }
 
-    # The clock mux's gate stays on the root net.
+    # The clock mux's test side is taken off the root net here and joined
+    # to the clk port's own net after the tree is built, so that the ring
+    # domain's test clock does not pass through the core tree's root.
     if { ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [[[$sink getInst] getMaster] getName]] } {
+      if { $pin eq "clk" } {
+        lappend ::mux_clock_pins $sink
+        $sink disconnect
+      }
       continue
     }
     lassign [$sink getAvgXY] found x y
@@ -104,6 +111,9 @@ foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
     lappend ::register_branches [list $pin $net]
   }
   puts "[$root getName]: [llength $partitions] partition branches and [dict size $columns] groups of top registers"
+}
+if { [llength $::mux_clock_pins] != 1 } {
+  error "expected one clock mux gate on the clk root, found [llength $::mux_clock_pins]"
 }
 
 # The root nets are built to the branch buffers, and each branch to its

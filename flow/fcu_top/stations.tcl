@@ -48,3 +48,5 @@ foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
   }
   puts "$station: [llength $cells] cells under $tile"
 }
+
+source $::env(LEVEL_DIR)/test_mode_tree.tcl

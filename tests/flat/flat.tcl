@@ -13,7 +13,7 @@ proc partition_of {name} {
 suppress_msg 1212
 foreach lib $flat_libs { read_liberty $lib }
 foreach netlist $flat_netlists { read_verilog $netlist }
-link_design fcu_top
+link_design $flat_design
 
 # PARASITICS
 # Each SPEF is read with its own divider, as the extractor wrote it.
@@ -42,11 +42,14 @@ source $flat_sdc
 foreach line $flat_derates { eval $line }
 
 # The partitions' ring node crossings are bounded in their own constraints
-# only, so those lines are applied again inside each instance.
-foreach {instance text} $flat_crossings {
-  current_instance $instance
-  eval $text
-  current_instance
+# only, so those lines are applied again inside each instance. In capture
+# they are ordinary paths of one clock and keep their checks.
+if {$flat_mode ne "capture"} {
+  foreach {instance text} $flat_crossings {
+    current_instance $instance
+    eval $text
+    current_instance
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -188,6 +191,68 @@ proc clock_arrivals {pin} {
     lappend found $clock [ps $early] [ps $late] [ps [expr {($early + $late) / 2}]]
   }
   return $found
+}
+
+# CAPTURE PATHS
+# In capture one clk edge clocks both trees. Every violating path is listed
+# with the tree that clocks its start and its end. The ring tree is walked
+# from its root: the clock mux output at the top, or a partition's ring_clk
+# pin.
+proc ring_instances {root} {
+  set found {}
+  set waiting [$root vertices]
+  array set seen {}
+  while {[llength $waiting]} {
+    set vertex [lindex $waiting end]
+    set waiting [lrange $waiting 0 end-1]
+    if {[info exists seen($vertex)]} continue
+    set seen($vertex) 1
+    set pin [$vertex pin]
+    if {![$pin is_top_level_port]} { dict set found [get_full_name [$pin instance]] 1 }
+    if {[get_property $pin is_register_clock]} continue
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {wire combinational}} continue
+      if {[$edge is_disabled_constant]} continue
+      lappend waiting [$edge to]
+    }
+    $edges finish
+  }
+  return $found
+}
+
+proc tree {pin ring} {
+  if {[$pin is_top_level_port]} { return port }
+  expr {[dict exists $ring [get_full_name [$pin instance]]] ? "ring" : "core"}
+}
+
+if {$flat_mode eq "capture"} {
+  if {[string match net:* $flat_ring_root]} {
+    set root [get_pins -of_objects [get_nets [string range $flat_ring_root 4 end]] -filter "direction==output"]
+  } else {
+    set root [sta::find_pin [string range $flat_ring_root 5 end]]
+  }
+  if {[llength $root] != 1 || $root eq "NULL"} { error "ring tree root $flat_ring_root not found" }
+  set ring [ring_instances $root]
+  set registers 0
+  foreach pin [all_registers -clock_pins] {
+    if {[dict exists $ring [get_full_name [$pin instance]]]} { incr registers }
+  }
+  emit ring $registers
+  foreach side {max min} {
+    set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max 0]
+    foreach end $ends {
+      set start [get_property $end startpoint]
+      set stop [$end pin]
+      emit crossing $side [ps [$end slack]] [get_full_name $start] [get_full_name $stop] \
+        [tree $start $ring] [tree $stop $ring]
+    }
+  }
+  close $results
+  puts "FLAT SESSION DONE"
+  return
 }
 
 array set domain {}

@@ -33,6 +33,12 @@ JUDGED = ("SS", "FF")
 INSERTION_PS = 595.0
 SKEW_PS = 100.0
 
+# Capture is timed flat and at every level alone. The top alone reads the
+# partitions' views, as its sign-off does.
+CAPTURE = [(scope, "capture", corner) for scope in ("flat",) + LEVELS for corner in JUDGED]
+VIEWS = {"SS": "slow", "FF": "fast", "TT": "typical"}
+VIEW_VARS = {"fcu_tile": "tile_views", "fcu_link_select": "link_select_views"}
+
 # Partition pins timed on ring_clk, as the partition constraints assign them
 RING_PORTS = ("ring_in_*", "ring_out_*", "node_id*", "scan_in[15]", "scan_out[15]", "ring_rst_n")
 
@@ -151,6 +157,13 @@ def budgets(level):
     return entries
 
 
+def unread_inputs(level):
+    path = need(ROOT / f"signoff/{level}.toml", "configuration")
+    with open(path, "rb") as handle:
+        allowed = tomllib.load(handle).get("allow", [])
+    return {name for entry in allowed if entry.get("what") == "unread_input" for name in entry.get("names", [])}
+
+
 def budget(entries, port, direction, mode):
     key = "input_ns" if direction == "input" else "output_ns"
     base = port.split("[")[0]
@@ -175,31 +188,53 @@ def tcl_list(items):
     return "[list " + " ".join("{" + str(item) + "}" for item in items) + "]"
 
 
-def write_session(mode, corner, folder, inputs, derates):
+def write_session(mode, corner, folder, inputs, derates, scope="flat"):
     folder.mkdir(parents=True, exist_ok=True)
-    spefs = []
-    if inputs["top_spef"]:
-        spefs += ["", inputs["spef"]["fcu_top"][corner]]
-    for instance, level in INSTANCES.items():
-        spefs += [instance, inputs["spef"][level][corner]]
-    crossing_pairs = []
-    for instance, level in INSTANCES.items():
-        crossing_pairs += [instance, crossings(level)]
+    libs = liberty(corner, inputs["out"])
+    if scope == "flat":
+        design = "fcu_top"
+        netlists = inputs["netlists"]
+        spefs = []
+        if inputs["top_spef"]:
+            spefs += ["", inputs["spef"]["fcu_top"][corner]]
+        for instance, level in INSTANCES.items():
+            spefs += [instance, inputs["spef"][level][corner]]
+        crossing_pairs = []
+        for instance, level in INSTANCES.items():
+            crossing_pairs += [instance, crossings(level)]
+        partitions = list(INSTANCES)
+        reread = inputs["top_spef"]
+    else:
+        # One level alone, with its own netlist, SPEF and constraints
+        design = scope
+        netlists = [inputs["level_netlists"][scope]]
+        if scope == "fcu_top":
+            libs = libs + [need(inputs["views"][level][corner], f"{level} view") for level in VIEW_VARS]
+        if scope not in inputs["spef"]:
+            raise FlatError(f"{scope} has no SPEF in this run")
+        spefs = ["", inputs["spef"][scope][corner]]
+        crossing_pairs = []
+        partitions = []
+        derates = []
+        reread = True
+    ring_root = "port:ring_clk" if scope in VIEW_VARS else "net:ring_clock"
     lines = [
         "# Written by tests/flat/run.py",
         f"set flat_mode {mode}",
         f"set flat_corner {corner}",
         f"set flat_root {{{ROOT}}}",
         f"set flat_out {{{folder}}}",
-        f"set flat_sdc {{{ROOT / 'constraints/fcu_top.sdc'}}}",
-        f"set flat_libs {tcl_list(liberty(corner, inputs['out']))}",
-        f"set flat_netlists {tcl_list(inputs['netlists'])}",
+        f"set flat_design {design}",
+        f"set flat_sdc {{{ROOT / f'constraints/{design}.sdc'}}}",
+        f"set flat_libs {tcl_list(libs)}",
+        f"set flat_netlists {tcl_list(netlists)}",
         f"set flat_spefs {tcl_list(spefs)}",
-        f"set flat_reread {1 if inputs['top_spef'] else 0}",
+        f"set flat_reread {1 if reread else 0}",
         f"set flat_derates {tcl_list(derates)}",
         f"set flat_crossings {tcl_list(crossing_pairs)}",
-        f"set flat_partitions {tcl_list(INSTANCES)}",
+        f"set flat_partitions {tcl_list(partitions)}",
         f"set flat_ring_ports {tcl_list(RING_PORTS)}",
+        f"set flat_ring_root {ring_root}",
         f"source {{{HERE / 'flat.tcl'}}}",
     ]
     script = folder / "session.tcl"
@@ -207,11 +242,19 @@ def write_session(mode, corner, folder, inputs, derates):
     return script
 
 
-def run_session(mode, corner, inputs, derates):
-    folder = inputs["out"] / f"{mode}_{corner}"
+def session_folder(inputs, mode, corner, scope="flat"):
+    name = f"{mode}_{corner}" if scope == "flat" else f"{scope}_{mode}_{corner}"
+    return inputs["out"] / name
+
+
+def run_session(mode, corner, inputs, derates, scope="flat"):
+    folder = session_folder(inputs, mode, corner, scope)
     if folder.exists():
         shutil.rmtree(folder)
-    script = write_session(mode, corner, folder, inputs, derates)
+    try:
+        script = write_session(mode, corner, folder, inputs, derates, scope)
+    except FlatError as error:
+        return str(error)
     log = folder / "sta.log"
     try:
         with open(log, "w") as output:
@@ -230,14 +273,14 @@ def run_session(mode, corner, inputs, derates):
 
 
 # RESULTS
-def read_results(folder):
+def read_results(folder, capture=False):
     path = folder / "results.tsv"
     if not path.is_file():
         raise FlatError(f"{path} is missing")
     found = {"clock": {}, "slack": {}, "annotation": {}, "worst": [], "branch": [], "sink": [], "port": [],
-             "arrival": [], "external": []}
+             "arrival": [], "external": [], "crossing": []}
     widths = {"clock": 3, "slack": 5, "worst": 4, "unclocked": 2, "annotation": 4, "branch": 8, "sink": 9,
-              "port": 6, "arrival": 7, "external": 6}
+              "port": 6, "arrival": 7, "external": 6, "ring": 2, "crossing": 7}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         words = line.split("\t")
         kind = words[0]
@@ -249,15 +292,19 @@ def read_results(folder):
             found["slack"][words[1]] = (float(words[2]), float(words[3]), int(words[4]))
         elif kind == "unclocked":
             found["unclocked"] = int(words[1])
+        elif kind == "ring":
+            found["ring"] = int(words[1])
         elif kind == "annotation":
             found["annotation"][words[1], words[2]] = int(words[3])
         else:
             found[kind].append(words[1:])
-    for key in ("slack", "annotation", "sink", "port"):
+    for key in ("slack", "annotation") + (() if capture else ("sink", "port")):
         if not found[key]:
             raise FlatError(f"{path} has no {key} lines")
     if set(found["slack"]) != {"max", "min"} or "unclocked" not in found:
         raise FlatError(f"{path} lacks the slack or unclocked lines")
+    if capture and "ring" not in found:
+        raise FlatError(f"{path} has no ring tree line")
     return found
 
 
@@ -357,7 +404,7 @@ def point_arrival(check, pin):
 
 def check_budgets(session, mode, corner, margins):
     means = mean_arrivals(session, mode)
-    ports = {(instance, port): (direction, constant == "1")
+    ports = {(instance, port): (direction, constant == "1", int(count))
              for instance, port, direction, count, constant in session["port"]}
     arrivals = {}
     for instance, port, load, clock, early, late in session["arrival"]:
@@ -369,9 +416,10 @@ def check_budgets(session, mode, corner, margins):
         except (ValueError, KeyError) as error:
             raise FlatError(f"{instance}/{port}: unreadable path report ({error})")
         externals.setdefault((instance, port), []).extend((driver, side, check) for check in checks)
-    rows, broken, unbudgeted, tied = [], [], [], []
+    rows, broken, unbudgeted, tied, unread = [], [], [], [], []
     entries = {level: budgets(level) for level in SRAMS}
-    for (instance, port), (direction, constant) in sorted(ports.items()):
+    allowed = {level: unread_inputs(level) for level in SRAMS}
+    for (instance, port), (direction, constant, count) in sorted(ports.items()):
         level = INSTANCES[instance]
         limits = budget(entries[level], port, direction, mode)
         if limits is None:
@@ -379,6 +427,11 @@ def check_budgets(session, mode, corner, margins):
             continue
         if constant:
             tied.append(f"{instance}/{port}")
+            continue
+        # An input that nothing inside reads has no arrival to judge. Only the
+        # pins that the partition's configuration allows to be unread pass.
+        if direction == "input" and not count and port in allowed[level]:
+            unread.append(f"{instance}/{port}")
             continue
         low, high = limits
         clock, mean = means[instance, "ring_clk" if ring_port(port) else "clk"]
@@ -417,7 +470,7 @@ def check_budgets(session, mode, corner, margins):
         rows.append((instance, port, direction, low, high, early, late))
         if early < low - 0.005 or late > high + 0.005:
             broken.append(f"{where}: {direction} {early:.1f}..{late:.1f} ps outside [{low:.0f}, {high:.0f}]")
-    return rows, broken, unbudgeted, tied
+    return rows, broken, unbudgeted, tied, unread
 
 
 # BAD INPUT
@@ -460,7 +513,25 @@ def gather(arguments):
             continue
         spef[level] = {corner: need(folders[level] / f"parasitics/{corner}.spef", f"{level} SPEF")
                        for corner in ("SS", "FF", "TT")}
-    return {"out": out, "netlists": netlists, "spef": spef, "top_spef": not arguments.no_top_spef}
+    level_netlists = dict(zip(("fcu_tile", "fcu_link_select", "fcu_top"), netlists))
+
+    # Partition views for the top alone, from the top's sign-off configuration
+    with open(need(ROOT / "signoff/fcu_top.toml", "configuration"), "rb") as handle:
+        variables = tomllib.load(handle).get("vars", {})
+    view_folders = {}
+    for level, variable in VIEW_VARS.items():
+        if variable not in variables:
+            raise FlatError(f"signoff/fcu_top.toml sets no {variable}")
+        view_folders[level] = ROOT / variables[variable]
+    for override in arguments.views:
+        level, _, path = override.partition("=")
+        if level not in VIEW_VARS or not path:
+            raise FlatError(f"--views wants LEVEL=FOLDER with LEVEL one of {', '.join(VIEW_VARS)}")
+        view_folders[level] = (ROOT / path).resolve()
+    views = {level: {corner: folder / f"{level}_{VIEWS[corner]}.lib" for corner in VIEWS}
+             for level, folder in view_folders.items()}
+    return {"out": out, "netlists": netlists, "spef": spef, "top_spef": not arguments.no_top_spef,
+            "level_netlists": level_netlists, "views": views}
 
 
 def write_top_netlist(odb, out):
@@ -492,8 +563,13 @@ def main():
     parser.add_argument("--signoff", default="build/signoff")
     parser.add_argument("--out", default="build/flat")
     parser.add_argument("--bad", action="store_true",
-                        help="shorten u_link_select's SPEF in a temporary copy and run func SS alone; "
-                             "the run must fail")
+                        help="shorten u_link_select's SPEF in a temporary copy and run func SS flat and "
+                             "capture SS of fcu_link_select alone; the run must fail")
+    parser.add_argument("--capture-only", action="store_true",
+                        help="run only the capture sessions, flat and at every level")
+    parser.add_argument("--views", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="read a partition's views for the top alone from another folder")
+    parser.add_argument("--threads", type=int, default=THREADS, help="sessions run at once")
     parser.add_argument("--level", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="read one level from another sign-off folder")
     parser.add_argument("--top-netlist", help="the top's netlist, in place of its final.v")
@@ -541,11 +617,21 @@ def main():
                      + "; ".join(derates))
     if arguments.bad:
         notes.append("--bad: u_link_select's SPEF was shortened by a third in a temporary copy, "
-                     "and func SS was run alone.")
+                     "and func SS flat and capture SS of fcu_link_select alone were run.")
 
-    sessions = SESSIONS[:1] if arguments.bad else SESSIONS
-    with ThreadPoolExecutor(max_workers=THREADS) as pool:
+    if arguments.bad:
+        sessions = SESSIONS[:1]
+        capture = [("fcu_link_select", "capture", "SS")]
+    elif arguments.capture_only:
+        sessions = []
+        capture = CAPTURE
+    else:
+        sessions = SESSIONS
+        capture = CAPTURE
+    with ThreadPoolExecutor(max_workers=max(1, arguments.threads)) as pool:
         futures = {session: pool.submit(run_session, *session, inputs, derates) for session in sessions}
+        futures.update({session: pool.submit(run_session, session[1], session[2], inputs, derates, session[0])
+                        for session in capture})
         outcomes = {session: future.result() for session, future in futures.items()}
     if scratch:
         shutil.rmtree(scratch, ignore_errors=True)
@@ -626,7 +712,7 @@ def main():
         if not judged:
             continue
         try:
-            rows, broken, unbudgeted, tied = check_budgets(session, mode, corner, margins)
+            rows, broken, unbudgeted, tied, unread = check_budgets(session, mode, corner, margins)
         except FlatError as error:
             report("FAIL", f"budgets {name}", str(error))
             continue
@@ -634,12 +720,66 @@ def main():
         extra = f"; {len(unbudgeted)} pins without budget"
         if tied:
             extra += f"; {len(tied)} pins tied to a constant: " + " ".join(tied)
+        if unread:
+            extra += f"; {len(unread)} inputs unread by their partition: " + " ".join(unread)
         if broken:
             report("FAIL", f"budgets {name}", f"{len(broken)} of {len(rows) + len(broken)} break{extra}")
             for line in broken:
                 report("FAIL", "  budget", line)
         else:
             report("PASS", f"budgets {name}", f"{len(rows)} pin contexts within budget{extra}")
+
+    # Capture
+    capture_rows = []
+    for scope, mode, corner in capture:
+        name = f"{mode} {corner}" if scope == "flat" else f"{scope} {mode} {corner}"
+        folder = session_folder(inputs, mode, corner, scope)
+        if outcomes[scope, mode, corner]:
+            report("FAIL", f"session {name}", outcomes[scope, mode, corner])
+            capture_rows.append((scope, corner, None))
+            continue
+        try:
+            session = read_results(folder, capture=True)
+            checks = read_check_setup(folder)
+        except FlatError as error:
+            report("FAIL", f"session {name}", str(error))
+            capture_rows.append((scope, corner, None))
+            continue
+        for side, label in (("max", "setup"), ("min", "hold")):
+            worst, tns, count = session["slack"][side]
+            report("FAIL" if count else "PASS", f"{label} {name}",
+                   f"worst {worst:.1f} ps, TNS {tns:.1f} ps, {count} violating endpoints ({label}.rpt)")
+        annotation = session["annotation"]
+        owners = (list(INSTANCES) + ([] if arguments.no_top_spef else ["top"])) if scope == "flat" else ["top"]
+        missing = {owner: annotation.get((owner, "loaded"), 0) for owner in owners}
+        detail = ", ".join(f"{scope if owner == 'top' and scope != 'flat' else owner} {count}"
+                           for owner, count in missing.items() if count) or "none"
+        report("FAIL" if any(missing.values()) else "PASS", f"parasitics {name}",
+               f"loaded nets without parasitics: {detail} (annotation.txt)")
+        loose = {kind: value["count"] for kind, value in checks.items()}
+        if session["unclocked"] or loose:
+            report("FAIL", f"constrained {name}",
+                   f"{session['unclocked']} register clock pins without a clock; check_setup: "
+                   + (", ".join(f"{count} {kind}" for kind, count in loose.items()) or "clean"))
+        else:
+            report("PASS", f"constrained {name}", "every register clocked, no unconstrained endpoint")
+        if not session["ring"]:
+            report("FAIL", f"ring tree {name}", "no register found behind the ring tree's root")
+
+        # Violating paths by the trees that clock their two ends
+        kinds = {}
+        for side, slack, start, stop, start_tree, stop_tree in session["crossing"]:
+            if float(slack) >= 0:
+                continue
+            key = ("setup" if side == "max" else "hold", f"{start_tree} to {stop_tree}")
+            entry = kinds.setdefault(key, [0, float(slack), start, stop])
+            entry[0] += 1
+            if float(slack) < entry[1]:
+                entry[1:] = [float(slack), start, stop]
+        for (label, kind), (count, slack, start, stop) in sorted(kinds.items()):
+            report("INFO", f"  {label} {name}, {kind}",
+                   f"{count} endpoints, worst {slack:.1f} ps from {start} to {stop}")
+        capture_rows.append((scope, corner, session["slack"]))
 
     # Summary
     worst = {}
@@ -659,6 +799,20 @@ def main():
         budget_table.append(f"{instance:<15} {group:<20} {direction[:3]:<6} {mode:<6} {high:>6.0f} "
                             f"{low_margin:>6.0f} {high_margin:>6.0f}")
     budget_table.append(budget_table[2])
+
+    if capture_rows:
+        capture_table = ["", "Capture (test_mode 1, scan_en 0, clk at 10 ns): worst slack and violating endpoints",
+                         "", "=============== ====== ============== ==============",
+                         "Scope           Corner Setup ps       Hold ps",
+                         "=============== ====== ============== =============="]
+        for scope, corner, slack in capture_rows:
+            if slack is None:
+                capture_table.append(f"{scope:<15} {corner:<6} not run        not run")
+                continue
+            cells = [f"{slack[side][0]:.1f} ({slack[side][2]})" for side in ("max", "min")]
+            capture_table.append(f"{scope:<15} {corner:<6} {cells[0]:<14} {cells[1]:<14}")
+        capture_table.append(capture_table[3])
+        budget_table += capture_table
 
     inputs["out"].mkdir(parents=True, exist_ok=True)
     (inputs["out"] / "table.rst").write_text("\n".join(["..  Written by tests/flat/run.py", ""] + table

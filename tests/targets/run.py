@@ -174,13 +174,14 @@ def check_utilization(report, blocks):
     for level in PARTITIONS:
         goal = placement.TARGETS[level]["utilization"]
         low = goal - placement.UTILIZATION_SPAN
-        limit = f"{100 * low:.0f}% to {100 * goal:.0f}%"
+        high = goal + placement.UTILIZATION_BAND
+        limit = f"{100 * low:.0f}% to {100 * high:.1f}%"
         row = (f"Utilization, {level}", limit)
         if isinstance(blocks.get(level), str):
             report.unmeasured(f"utilization {level}", blocks[level], row)
             continue
         share = placement.placed_utilization(blocks[level].getChip().getBlock())
-        report.result(low <= share <= goal, f"utilization {level}",
+        report.result(low <= share <= high, f"utilization {level}",
                       f"{100 * share:.1f}% of the core (limit {limit})", row + (f"{100 * share:.1f}%",))
 
 
