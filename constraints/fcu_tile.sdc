@@ -100,12 +100,17 @@ set_output_delay {*}$core -min -50 [get_ports depth_ready]
 
 # LEVEL BEATS
 # The level station's input logic and the route through the channel take most
-# of the cycle, so the tile keeps about 300 ps for its own outputs.
+# of the cycle, so the tile keeps about 300 ps for its own outputs. The
+# station hangs on this tile's own clock branch, so only the corner term and
+# the OCV of the two trees below the branch separate its registers from the
+# tile's, and the early side is -60 ps. At -100 ps the hold buffers that FF
+# called for on level_valid did not fit under its 690 ps maximum at SS, and
+# the flow left it 42 ps short.
 set_output_delay {*}$core -max 640 [get_ports {level_data[*]}]
 set_output_delay {*}$core -max 690 [get_ports level_valid]
-set_output_delay {*}$core -min -100 [get_ports {level_valid level_data[*]}]
+set_output_delay {*}$core -min -60 [get_ports {level_valid level_data[*]}]
 set_input_delay {*}$core -max 420 [get_ports level_ready]
-set_input_delay {*}$core -min -100 [get_ports level_ready]
+set_input_delay {*}$core -min -60 [get_ports level_ready]
 
 # RING
 # The ring tree is balanced to an arrival target like the core tree, so the

@@ -88,6 +88,26 @@ discarded. ``ring_in_ready`` stays low for 8 ring cycles after the top node's
 synchronizer releases, so no node is still in reset when the first header
 arrives.
 
+Release bounds. In func each reset is bounded from its top pin to every
+first synchronizer stage, without clock latency, by what the release must
+guarantee:
+
+- ``rst_n`` within one core period (1,000 ps). Every instance then sees the
+  release in the same core cycle and leaves reset at most one cycle after
+  the others, which is the synchronizer's own uncertainty. Any order within
+  that spread is safe, because a tile sends nothing for the 64 cycles of its
+  RAM initialization and the top's readies include the partitions'.
+- ``ring_rst_n`` within one ring period (5,000 ps). Every node then leaves
+  reset within two ring cycles of the top node, which holds
+  ``ring_in_ready`` low for 8.
+
+In shift the resets reach the first stages as data that the scan flops do
+not sample, so their hold check there is left out. The hold buffers that the
+shift budget needs then go on the bypass to the rest of each domain, and none
+lies on the functional path into a first stage. At a budget of -200 ps on
+``ring_rst_n`` they had sat on that path in every tile and broken the bound
+by 295 ps in the flat timing of run 7.
+
 Minimum lengths, with the other clock running:
 
 - ``rst_n``, 32 ``clk`` cycles. The core synchronizer needs two edges to
@@ -298,10 +318,19 @@ The partition trees are built as follows:
 
 - Every clock gate drives its registers directly, so that a gated register
   sits as many stages from the root as a free one. A gate with more than 24
-  registers (16 in u_link_select) or a group wider than 60 um of half
+  registers (16 in u_link_select) or a group wider than 40 um of half
   perimeter is copied, and every gate is sized to the strongest LVT gate.
   At 16 registers a gate the tile's skew rose to 95 ps, and at 24 in
-  u_link_select its gated registers spread over 85 ps.
+  u_link_select its gated registers spread over 85 ps. At 60 um one copy
+  drove two clusters of registers 40 um apart at 102 ps of slew at TT.
+- A copy with few registers drives little wire and arrives early (five
+  registers came 37 ps ahead of the rest at SS). After the tree is built,
+  every gate whose registers arrive at least one buffer stage ahead of the
+  mean of their clock gets that many LVT buffers ahead of its clock pin.
+  Built on the tile's first placement, this gave 23.7 ps of spread at SS
+  against 24.5 ps before, with two buffers. A leaf buffer under each copy
+  instead, for every copy whose registers lay in more than one cluster,
+  added 151 buffers and raised the spread to 65.5 ps.
 - The SRAM clock pins are taken off the net while the tree is built, since
   the tree builder would put them on a macro tree of their own, and each is
   then driven by a copy of the nearest leaf buffer placed beside the pin.
@@ -325,6 +354,18 @@ The top tree is built in three steps:
   partition's own mean insertion from its report on the final layout. The
   target is fixed at the first measurement, and each further round measures
   the delay of a chain stage on its own chain.
+- Both clocks share one target, measured as test mode clocks the ring
+  domain: from ``clk`` through u_clock_mux. Its test side is fed from the
+  ``clk`` pin's own net, ahead of the core tree's root, so that the ring
+  tree fits under the core target. The ring tree below the mux is common to
+  both modes, so its branches stay balanced to each other in func. Before
+  this, shift clocked the ring flops about 90 ps after the core's mean
+  arrival, and hold failed at the top's ring reset synchronizer.
+- Inside a branch the tree builder can leave a small leaf early: the
+  register of ``u_broadcast_station.in_ready`` sat alone on a leaf 55 ps
+  ahead of the mean at SS, over the 50 ps port skew limit. Every leaf net of
+  a register branch is then measured against the same target and delayed by
+  whole stages where it is early.
 
 Partition port budgets
 ----------------------
@@ -373,6 +414,12 @@ are derived from these measurements as follows:
 - Pins that face a register take -(S + OCV), about -95 ps, so -100 ps, and
   each partition closes hold on its own pins. This now includes the ring
   pins, which had -200 ps.
+- The tile's level pins face the level station, which hangs on the tile's
+  own clock branch. Only the 40 ps corner term and the OCV of the two trees
+  below the branch (about 15 ps) separate the station's registers from the
+  tile's, so these pins take -60 ps. With -100 ps the first tile built to
+  this set could not fit the hold buffers for FF on ``level_valid`` under its
+  690 ps maximum at SS and stopped 42 ps short at global route.
 - The maximum of a core pin is its worst context plus at least 20 ps. For
   the ring pins the measured ring offset is replaced by S + OCV before the
   20 ps are added.
@@ -415,9 +462,9 @@ Pins                                  Clock      Old min/max  New min/max  Run 7
 ``depth_valid``                       clk        -50/520      -40/540      1.0      21.0     21.0
 ``depth_data``                        clk        -50/520      -40/590      -41.3    25.7     25.7
 ``depth_ready``                       clk        -50/520      -50/520      45.9     45.9     45.9
-``level_ready``                       clk        -100/300     -100/420     -90.9    29.1     29.1
-``level_data``                        clk        -100/300     -100/640     -312.7   27.3     27.3
-``level_valid``                       clk        -100/300     -100/690     -367.5   22.5     22.5
+``level_ready``                       clk        -100/300     -60/420      -90.9    29.1     29.1
+``level_data``                        clk        -100/300     -60/640      -312.7   27.3     27.3
+``level_valid``                       clk        -100/300     -60/690      -367.5   22.5     22.5
 ``ring_in_*``, ``node_id``            ring_clk   -200/500     -100/1200    -484.3   134.8    69.6
 ``ring_out_*``                        ring_clk   -200/500     -100/1200    -590.0   110.0    100.3
 ``scan_in`` (core chains), func       clk        -50/550      -50/650      -55.0    45.0     45.0

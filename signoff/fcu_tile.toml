@@ -42,15 +42,15 @@ output_ns = [-0.05, 0.52]
 
 [[timing.port]]
 name = ["level_ready"]
-input_ns = [-0.1, 0.42]
+input_ns = [-0.06, 0.42]
 
 [[timing.port]]
 name = ["level_data"]
-output_ns = [-0.1, 0.64]
+output_ns = [-0.06, 0.64]
 
 [[timing.port]]
 name = ["level_valid"]
-output_ns = [-0.1, 0.69]
+output_ns = [-0.06, 0.69]
 
 [[timing.port]]
 name = ["ring_in_*", "node_id"]
