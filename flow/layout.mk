@@ -36,6 +36,14 @@ export HOLD_SLACK_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_SLEW_PS = 310
 
+# PIN ACCESS
+# Every via onto a cell pin is kept inside the pin's M1. The router knows V1
+# only by its 18 nm spacing, and otherwise put vias half off the M1 end stubs
+# of the clock gates' CLK pins, diagonal to the cell's own V1 and closer than
+# the deck's 23 nm corner rule (V1.S.2), in u_link_select and in every tile.
+export VIA_IN_PIN_MIN_LAYER = M1
+export VIA_IN_PIN_MAX_LAYER = M1
+
 # GLOBAL ROUTE
 # The slews that repair sees at global route grow with the routed wires, and
 # the scan enable of the clock gates in the ring node came out 7% over its
