@@ -138,7 +138,8 @@ set_output_delay {*}$ring -min -60 [get_ports {scan_out[15]}]
 # The ring chain's input keeps room for a ring tree that trails the core
 # tree, as it did by up to 190 ps in shift before the ring tree had an
 # arrival target. Its hold buffers cost nothing in the ring or test cycle.
-set_input_delay {*}$ring -min [expr {$test_clock ? -170 : -100}] [get_ports {scan_in[15]}]
+# The flow takes the shift figure, or hold repair never sees it.
+set_input_delay {*}$ring -min [expr {$mode eq "func" ? -100 : -170}] [get_ports {scan_in[15]}]
 
 # RESETS AND TEST CONTROLS
 # In shift and capture the tester drives both resets on the test clock, and
