@@ -185,16 +185,27 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.hash
 	touch $@
 
 # HAND-OFF VIEWS
-# GDS, abstract, Liberty for each corner, netlist, SPEF and SDC of every
-# level, gathered under build/handoff. None of them is committed.
+# GDS, abstract, Liberty, netlist, SPEF and SDC of every level, gathered
+# under build/handoff and never committed. flow/write_handoff_timing.py
+# extracts the SPEF of each corner from the final database and writes an SDC
+# for each mode and corner, since the register that the port budgets count
+# from is measured at each corner. It also fails a level whose Liberty views
+# do not time the same pins at every corner. The partitions come first,
+# because the top's SDC is read against their gathered views.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_MODES = func shift capture
 
 handoff: layout
+	rm -rf $(HANDOFF)/work
 	for level in $(LEVELS); do \
+	  rm -rf $(HANDOFF)/$$level; \
 	  mkdir -p $(HANDOFF)/$$level; \
 	  dir=$(BUILD)/$$level/results/asap7/$$level/base; \
-	  cp $$dir/6_final.gds $$dir/6_final.v $$dir/6_final.spef $$dir/6_final.sdc $(HANDOFF)/$$level/ || exit 1; \
+	  cp $$dir/6_final.gds $(HANDOFF)/$$level/$$level.gds || exit 1; \
+	  cp $$dir/6_final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
 	  cp $$dir/$$level.lef $(foreach corner,$(VIEW_CORNERS),$$dir/$${level}_$(corner).lib) $(HANDOFF)/$$level/ || exit 1; \
+	  python3 flow/write_handoff_timing.py $$level $$dir/6_final.odb $(HANDOFF) \
+	    --modes "$(HANDOFF_MODES)" --threads $(NUM_CORES) || exit 1; \
 	done
 
 # SIGN-OFF

@@ -13,6 +13,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/fcu_tile_slow.lib \
   $(LINK_SELECT_VIEWS)/fcu_link_select_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/fcu_tile_fast.lib \
   $(LINK_SELECT_VIEWS)/fcu_link_select_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/fcu_tile_typical.lib \
+  $(LINK_SELECT_VIEWS)/fcu_link_select_typical.lib
 
 # The partitions' RAM wrappers are read with the rest of the RTL, so the
 # synthesizer needs the RAM views to know the macros it never builds.
