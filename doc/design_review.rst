@@ -306,3 +306,197 @@ update_lane  1,901,592 21 s      newest value at every write and after drain,
 The fixes of rows R1, R2, S2, S3, M1 to M6 and M8 were each taken out once
 from a copy of the model that covers them, and every such copy gave a
 counterexample.
+
+Read schedule change
+--------------------
+
+The update lane's read schedule was changed after RTL freeze, so that a read
+no longer waits for a merge in progress and both forwarding compares are
+reached. The change was reviewed against the requirements, the
+specification and the interface, with a cycle model of the proposed schedule
+that was searched exhaustively at one and at two groups. Rows F1 to F5 are
+the faults that it showed, and P1 to P17 the cases that it worked through and
+that passed. "Directed forwarding run" and "held one-bank rate run" are runs
+of the link-select bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - With lookups on the bank at n + 5 and n + 6, the merge of e3 matched
+       the pending slot 1 only in its held cycles, whose result was dropped,
+       and completed through the last-edge flag. No sequence made the
+       pending term of the compare, the newer-slot select or the last-edge
+       flag of a direct write observable, so their mutants could never be
+       caught.
+     - medium
+     - The merge holds only when both slots are pending and a lookup takes
+       the port. Otherwise the port writes the oldest slot and the merge
+       completes from that pending slot, reloading it at the same edge. The
+       newer-slot select is replaced by an OR of the masked slot words,
+       with an assertion that the slots never match together. A direct write
+       no longer marks its slot as written at the last edge.
+     - Update lane model covers "slot 0 forwards", "slot 1 forwards",
+       "pending slot forwards at its write" and "held merge released", and
+       RTL assertions. Directed forwarding run.
+   * - F2
+     - One cell and 13 lookups on the bank, the later lookups on other
+       banks. The lane drains before the claimed edge at n + 20, which then
+       carries no lookup and no lane operation.
+     - low
+     - None in logic, since it costs at most one lookup per claim and
+       changes no figure. The specification and the interface say that a
+       claim can find the lane already drained.
+     - Not covered.
+   * - F3
+     - The interface listed three port priorities, gave about 64 cycles per
+       cell under a held stream, and said that an update waits only behind
+       the entries ahead of it, while the read of e3 now goes before the
+       write of e1.
+     - low
+     - The direct write is the fourth priority. A held stream gives 68
+       cycles per cell and ``lookup_ready`` low in 1 cycle of 17. The
+       latency rule counts the reads of up to two later entries and gives
+       the operation bound, and the interface states the lookup window
+       field by field.
+     - Held one-bank rate run for the figures. The contended latency bound
+       is not covered by a run of its own.
+   * - F4
+     - A claim one edge early gives 64 cycles per cell and ``lookup_ready``
+       low in 1 cycle of 16, inside the one-bank run's printed range of 62.6
+       to 64.0, so nothing failed.
+     - low
+     - The one-bank window starts at the first cell taken after the skid
+       buffer has stayed full, and checks 68 cycles per cell (within one)
+       over at least 20 cells and ``lookup_ready`` low in 1 cycle of 17.
+     - Held one-bank rate run.
+   * - F5
+     - A cover of ``merge_hold`` at a completed merge can never be hit,
+       because a completed merge is one that does not hold, and an unhit
+       cover fails the model.
+     - low
+     - The covers are a merge completing in the cycle after a hold and each
+       slot matching at a completed merge.
+     - Update lane model, every cover hit.
+   * - P1
+     - Single cell, no lookup. Reads at n + 2 and n + 3, direct writes at
+       n + 4 and n + 5.
+     - passed
+     - None needed.
+     - Top bench level write figure (5 cycles).
+   * - P2
+     - Two cells of one group back to back, no lookup. The merge of e3 takes
+       e1 from slot 1 as written at n + 5, and cell B is complete at n + 10.
+     - passed
+     - None needed.
+     - Update lane model cover "slot written at the last edge forwards".
+       Link-select bench run latency. Directed forwarding run.
+   * - P3
+     - Two cells, lookups at n + 3 and n + 4. The merge of e4 takes e2 from
+       slot 0, and everything is written by n + 11.
+     - passed
+     - None needed.
+     - Update lane model cover "slot 0 forwards". Directed forwarding run.
+   * - P4
+     - Two cells, lookups at n + 5 and n + 6. The merge of e3 holds and then
+       takes e1, and e4 is written directly at n + 12.
+     - passed
+     - None needed.
+     - Update lane model covers "held merge released" and "pending slot
+       forwards at its write". Directed forwarding run.
+   * - P5
+     - Two cells, one lookup at n + 5. No port edge is lost, and e1, e2 and
+       e3 are written at n + 6, n + 7 and n + 8.
+     - passed
+     - None needed.
+     - Update lane model. Directed forwarding run.
+   * - P6
+     - Two cells of different groups, lookups at n + 5 and n + 6. The hold
+       keeps e1. Without it, word 2g loses bundle A's weight.
+     - passed
+     - None needed.
+     - Update lane model, whose copy without the hold fails.
+   * - P7
+     - Two cells updating the same field back to back. The later weight
+       wins.
+     - passed
+     - None needed.
+     - Update lane model.
+   * - P8
+     - Three cells of one group back to back, no lookup. The merge of e6
+       takes e4, and everything is correct by n + 13.
+     - passed
+     - None needed.
+     - Update lane model.
+   * - P9
+     - Exhaustive search with free lookups and arrivals, at one and at two
+       groups. No wrong merge, slot overrun, lost read, port conflict or
+       queue overflow, and the RAM equals the reference whenever the lane is
+       empty.
+     - passed
+     - None needed.
+     - Update lane model.
+   * - P10
+     - Aging claim. After 13 lost edges ``lookup_ready`` falls at the next
+       edge, the 17th edge carries no lookup, and the count restarts.
+     - passed
+     - None needed.
+     - Update lane model (aging bound). Held one-bank rate run.
+   * - P11
+     - Skid buffer and queue room. A cell leaves only with room for two
+       entries, and the skid buffer never fills at 4 lookups in 8.
+     - passed
+     - None needed.
+     - Update lane model (overflow checks). Link-select bench run skid.
+   * - P12
+     - Level write bound. Cells at least 8 cycles apart never interact, so
+       the 10-cycle requirement holds with 5 cycles.
+     - passed
+     - None needed.
+     - Top bench level write figure.
+   * - P13
+     - One-cycle merge. A hold evaluates the same path from the read
+       register again, and the only write during a hold is the one that
+       ends it, which the release cycle compares.
+     - passed
+     - None needed. The RAM write data select uses the fill write and not
+       the direct write, so the room cone stays off the merge path.
+     - RTL structure. Not covered by timing yet.
+   * - P14
+     - Weight refill. A held merge keeps its valid, so the drain waits for
+       it, and the slot alternation holds after the refill.
+     - passed
+     - None needed.
+     - Link-select bench run refill, which reaches the hold. Update lane
+       model.
+   * - P15
+     - Core reset during a hold. The merge valid, the slot flags and the
+       newest slot reset, and weights in transit are lost as the interface
+       allows.
+     - passed
+     - None needed.
+     - Not covered. The core reset runs do not reach a hold.
+   * - P16
+     - Ring reset during lane activity. The lane is not affected.
+     - passed
+     - None needed.
+     - Top bench run ring_reset.
+   * - P17
+     - Latency under contention. In runs at lookup shares of 0.5, 0.8 and
+       0.95 the latency stayed within 17 edges per port operation owed.
+     - passed
+     - None needed. The interface gives the bound per operation.
+     - Not covered by a run of its own.
+
+The update lane model was changed to this schedule and checked with ``make
+model`` (rumur, two threads): 1,901,016 states in 36 s, no error, and all
+seven covers hit. Copies of the model without the pending term of the
+compare, without the last-edge term or without the hold each fail, and a copy
+that holds whenever both slots are pending fails on the unhit cover of a
+forward from a pending slot.

@@ -270,14 +270,25 @@ four banks of 256 words: bank dest[1:0], word dest[9:2], bundle b in bits
   one wins. Updates of other fields of the same word never undo each other.
 - The level map is applied when the cell leaves the input skid buffer. A cell
   already past that point keeps the weights of the map it was mapped with.
-- Latency: with no lookup on the banks concerned, every level of a cell
-  accepted at the top port at edge n is written by edge n + 10 (n + 5 in the
-  current implementation). With lookups on the same bank each port operation
-  of the lane waits at most 16 cycles and is served at the 17th (aging rule
-  below). A field update then
-  waits behind at most the entries of the cells ahead of it in the top
-  station, the partition's skid buffer and the lane queue, two port
-  operations each.
+- Latency: the requirement is that every level of a cell accepted at the top
+  port at edge n is written by edge n + 10 when uncontended. Here level i is
+  written at edge n + 4 for i = 0 to 3 (word 2g) and n + 5 for i = 4 to 7
+  (word 2g+1) when no lookup for its bank is accepted at edges n to n + 3 and
+  every update of earlier cells was written by edge n + 1. No level is ever
+  written earlier than these edges.
+- Under contention a lane with work uses every edge that carries no lookup
+  for its bank and loses at most 16 edges in a row (aging rule below), so it
+  does each operation it owes within 17 edges. The write of a field update
+  follows at most these operations of its lane: a read and a write for each
+  entry ahead of it in the top station, the skid buffer and the lane queue,
+  a write for each entry ahead that is already read, the read and write of
+  the first entry of its cell when it is the second, its own read, and the
+  reads of up to two later entries, which can go ahead of its write. With the
+  station, the skid buffer and the queue full that is at most 37 operations,
+  so every level is written by edge n + 629. The count assumes that the lane
+  has work until the write. A lane can also wait without work while another
+  lane's full queue holds the next cell in the skid buffer, and that case is
+  not part of the derivation.
 
 Lookups
 -------
@@ -289,10 +300,26 @@ lookup_ready``, and the partition serves every valid at its pin, whatever its
 own ready shows at that moment. ``result_bundle`` is meaningful only while
 ``result_valid`` is high.
 
-- The lookup reads word dest[9:2] of bank dest[1:0] as the RAM holds it in
-  its read cycle. Updates still pending are not forwarded to it. A lookup and
-  an update of the same word within the update latency may see the old or the
-  new weight, and the order is free.
+- A lookup accepted at the top port at edge m reads word dest[9:2] of bank
+  dest[1:0] at edge m + 2. It sees every field update written at edge m + 1
+  or earlier and none written later, since pending updates are not forwarded
+  to lookups. The writes of one word are made in acceptance order, each
+  carrying every earlier update of that word, so a lookup always sees a
+  prefix, in acceptance order, of the updates of its word.
+- Field by field, for level i of a cell accepted at the top port at edge n
+  (see Latency under Received cells and weights):
+
+  ============ ============== ========================== =================
+  Level i      Never seen     Always seen, uncontended   Always seen
+  ============ ============== ========================== =================
+  0 to 3       n >= m - 2     n <= m - 3                 n <= m - 628
+  4 to 7       n >= m - 3     n <= m - 4                 n <= m - 628
+  ============ ============== ========================== =================
+
+  Uncontended has the meaning of the Latency rule, and there the outcome is
+  fixed for every field. Between the two columns that apply, the lookup may
+  see the old or the new weight, and the order of the lookup and the update
+  is free within the prefix rule.
 - With weights w0 .. w15 of that word, P_b = w0 + .. + wb and T = P_15. If
   T = 0 the result is dest[3:0]. Otherwise r is the low byte of the LFSR,
   threshold = (r x T) >> 8, and the result is the smallest b with
@@ -310,17 +337,25 @@ in order of priority:
 
 1. a lookup read,
 2. the bank's oldest pending update write,
-3. the bank's next update read.
+3. the bank's next update read,
+4. the direct write of the update merged in that cycle.
 
-An update operation that has waited 16 cycles claims its port. The partition
-then holds ``lookup_ready`` low for the cycle whose accepted lookup would
-reach that port, so the claimed cycle carries no lookup. Lookups are served
-one per cycle and field updates sustained at one per cycle when no bank gets
-more than half the lookups of any window of 8 cycles. A lookup stream held on
-one bank leaves that bank's lane only the cycles that the aging rule claims,
-about one in 17. ``lookup_ready`` then falls in about one cycle in 17, and
-received cells are taken at about one per 64 cycles until the stream moves,
-because a cell leaves the skid buffer only when every lane has room.
+An update read does not wait for a merge in progress, so the merged word of
+one entry can be written after the read of the next one or two entries.
+
+A lane that has lost 16 edges in a row to lookups while it has work claims
+its port. The partition then holds ``lookup_ready`` low for the cycle whose
+accepted lookup would reach that port, so the claimed cycle carries no
+lookup. The claim can find the lane already drained, and that lookup slot is
+then unused. Lookups are served one per cycle and field updates sustained at
+one per cycle when no bank gets more than 4 of any 8 consecutive lookups.
+With more than 4 in 8 on one bank on average both rates cannot be sustained,
+and a run of 13 or more lookups on one bank while its lane has work lowers
+``lookup_ready`` for a cycle. A lookup stream held on one bank leaves that
+bank's lane one cycle in 17. ``lookup_ready`` then falls in 1 cycle of 17,
+and received cells are taken at one per 68 cycles (four port operations of
+17 cycles) until the stream moves, because a cell leaves the skid buffer
+only when every lane has room.
 
 Received cells enter a two-entry skid buffer at the partition pin. A cell
 leaves it only when every bank's update queue (8 entries) has room for its

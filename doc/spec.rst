@@ -169,40 +169,97 @@ b in bits [4b+3:4b]. A received cell carries the levels of one bundle for 8
 destinations 8g to 8g+7, so each bank receives two field updates per cell,
 at words 2g and 2g+1.
 
-Each bank has its own update lane with an 8-entry queue, a 64-bit read
-register, and a merge that inserts the 4-bit weight into the word read. The
-SRAM has no write mask, so every field update is a read and a write. The
-merge compares the word address with the lane's writes still pending and
-takes the newest data, all in one cycle, so the lane never writes back a
-stale copy. The compare includes the write made at the edge that opens the
-merge cycle.
+Each bank has its own update lane with an 8-entry queue, a read stage, a
+64-bit read register, a merge that inserts the 4-bit weight into the word
+read, and two write slots. The SRAM has no write mask, so every field update
+is a read and a write. Every cell gives each lane one entry for word 2g and
+then one for word 2g+1, so the entries of a lane alternate between even and
+odd words.
 
-Note that the update lane model, which allows up to three reads in flight,
-needs both compares: two cells of one group for
-different bundles reaching a lane back to back make the first cell's write of
-word 2g land at the edge that loads the second cell's read of 2g. This RTL
-issues a read only when no write is pending and no merge is in progress, and
-its consecutive entries alternate between words 2g and 2g+1, so the compares
-never match here. They are kept, so that the one-cycle merge stays correct if
-the read schedule is tightened, and the link-select bench drives the model's
-case at the pins (run latency). The select takes the newer slot when both
-match, which the compare set never presents.
+Bank port schedule. In every cycle the bank port serves, in order of
+priority:
 
-Each lane counts the consecutive edges it has lost to lookups. A lookup
-accepted at the top after ``lookup_ready`` was registered at edge e reads at
-e + 3, so a lane that has lost 13 edges in a row lowers ``lookup_ready`` at the
-next edge and gets the port by its 17th edge, 16 edges of waiting. The bank
-of the next lookup is not known when ``lookup_ready`` is registered, so a
-claim blocks one lookup slot on every bank.
+1. a lookup read,
+2. the write of the lane's oldest pending slot,
+3. the lane's next read, which needs no slot pending,
+4. the direct write of the word just merged.
 
-Bank port arbitration. Each cycle each bank port serves a lookup read first,
-then the lane's oldest pending write, then its next read. An update operation
-that has waited 16 cycles claims its port, and ``lookup_ready`` is low in the
-cycle whose lookup would reach that port. A bank needs 4 of every 8 port
-cycles for the two field updates of a cell, so lookups and updates are both
-sustained at one per cycle while no bank receives more than half the lookups
-of an 8-cycle window. A lookup stream held on one bank shares that bank's
-port with the lane, and ``lookup_ready`` then falls in up to half the cycles.
+A read does not wait for a merge in progress. Up to three reads are
+therefore in flight, in the read stage, the merge and one slot, or in the
+merge and both slots.
+
+Write slots. Every merge that completes loads the slot that is not the
+newest, and that slot becomes the newest. The word goes straight to the RAM
+when the port has nothing of higher priority and no slot is pending (direct
+write). Otherwise the slot stays pending until the port writes it. Slots are
+written oldest first and a direct write needs no slot pending, so the words
+of a lane reach the RAM in entry order. Because the merges load the slots
+alternately, at the merge of entry k the slots hold entries k-1 and k-2.
+
+Merge hold. With both slots pending, the slot to load is the oldest one. The
+merge then completes only at an edge where the port writes that slot, and it
+reloads the slot at that edge. When a lookup takes the port instead, the
+merge keeps its read register and is evaluated again in the next cycle. The
+read stage is always empty during a hold, because a read needs no slot
+pending and one edge loads at most one slot.
+
+Forwarding. The word read can lack the write of entry k-2 only, which has the
+same word parity as entry k. The merge compares the word address with every
+slot that is pending or was written by a slot write at the edge that opened
+the merge cycle, and a matching slot's data replaces the read data. A pending
+slot matches only in a cycle that ends with the port writing it. Entries k-1
+and k-2 have words of opposite parity, so at most one slot matches and the
+select is an OR of the masked slot words. A direct write is never compared,
+since the direct write of entry k-2 cannot fall on the edge that opens the
+merge of entry k. Compare, select and field insert run in one cycle from the
+read register to the RAM write data. The RTL asserts in simulation that the
+two slots never match together, that a pending slot matches and is reloaded
+only at the edge that writes it, and that no read waits in the read stage
+during a hold.
+
+Both compares are reached. Two cells of group g for two bundles, accepted at
+the top port at edges n and n + 1, give the entries e1 and e3 for word 2g and
+e2 and e4 for word 2g+1. With no lookup on the bank, e3 is read at n + 4,
+before e1 is written at n + 5, and its merge takes e1 from slot 1 as written
+at the last edge. With lookups on the bank at n + 5 and n + 6 the merge of e3
+holds, then completes from slot 1 while the port writes it:
+
+====== ==================== ================================ ============ ============
+Edge   Bank port            Merge                            Slot 0       Slot 1
+====== ==================== ================================ ============ ============
+n + 2  read e1
+n + 3  read e2
+n + 4  read e3              e1 from RAM data, to slot 1                   e1 pending
+n + 5  lookup               e2 from RAM data, to slot 0      e2 pending   e1 pending
+n + 6  lookup               e3 held                          e2 pending   e1 pending
+n + 7  write e1, slot 1     e3 from pending slot 1, reloads  e2 pending   e3 pending
+n + 8  write e2, slot 0                                      e2 written   e3 pending
+n + 9  write e3, slot 1                                                   e3 written
+n + 10 read e4
+n + 12 write e4, direct     e4 from RAM data
+====== ==================== ================================ ============ ============
+
+Port aging. Each lane counts the consecutive edges it has lost to lookups
+while it has work. A lookup accepted at the top after ``lookup_ready`` was
+registered at edge e reads at e + 3, so a lane that has lost 13 edges in a
+row lowers ``lookup_ready`` at the next edge and gets the port by its 17th
+edge, 16 edges of waiting. The bank of the next lookup is not known when
+``lookup_ready`` is registered, so a claim blocks one lookup slot on every
+bank. A lane with work always has an operation for a free edge, but a claim
+can find the lane already drained, when the lookups accepted before it went
+to other banks. That lookup slot is then lost, at most one per claim.
+
+Rates. A cell costs every bank four port operations, a read and a write for
+each of its two entries. One lookup plus one field update per cycle, which is
+one cell every 8 cycles, is sustained when no bank receives more than 4 of
+any 8 consecutive lookups. Above 4 in 8 on average it is impossible, since a
+single-port bank that serves a lookup in every cycle has no port cycle left.
+A run of 13 or more lookups on one bank while its lane has work still makes a
+claim and lowers ``lookup_ready`` for a cycle. Under a lookup stream held on
+one bank the lane loses 16 edges and gets the 17th, so a cell takes 4 x 17 =
+68 cycles on that bank, and ``lookup_ready`` is low in 1 cycle of 17. A cell
+leaves the skid buffer only when every lane has room, so the whole partition
+then takes one cell per 68 cycles.
 
 Level write latency, uncontended. A cell accepted at the top port at edge n
 is written by edge n + 5:

@@ -128,19 +128,25 @@ def partition_outline(level, counts, sizes, report):
     standard_final = (standard + scan_delta) * (1.0 + growth)
     core_area = (standard_final + macro_area) / plan["utilization"]
 
-    # Widths within a few grid steps of the planned aspect, keeping the one
-    # with the smallest die
-    middle = snap(math.sqrt(core_area / plan["aspect"]), GRID_X)
-    candidates = [middle + step * GRID_X for step in range(-4, 5)]
-    core_width = min(candidates, key=lambda width: (width + 2 * CORE_MARGIN)
-                     * (snap_up(core_area / width, GRID_Y) + 2 * CORE_MARGIN))
-    core_height = snap_up(core_area / core_width, GRID_Y)
+    # The RAM column sets the least core height.
     halo_x, halo_y = plan["halo"]
     if level == "fcu_tile":
         column = plan["macro_count"] * macro_height + (plan["macro_count"] - 1) * 2 * halo_y
     else:
         column = 2 * macro_height + 2 * halo_y
-    core_height = max(core_height, snap_up(column + 4 * halo_y, GRID_Y))
+    least_height = snap_up(column + 4 * halo_y, GRID_Y)
+
+    # Widths within a few grid steps of the planned aspect, or of the least
+    # height, keeping the one with the smallest die
+    def height_for(width):
+        return max(snap_up(core_area / width, GRID_Y), least_height)
+
+    middle = snap(math.sqrt(core_area / plan["aspect"]), GRID_X)
+    narrowest = snap_up(core_area / least_height, GRID_X)
+    candidates = [base + step * GRID_X for base in (middle, narrowest) for step in range(-4, 5)]
+    core_width = min(candidates, key=lambda width: (width + 2 * CORE_MARGIN)
+                     * (height_for(width) + 2 * CORE_MARGIN))
+    core_height = height_for(core_width)
 
     total, slvt = slvt_share(counts)
     report += [

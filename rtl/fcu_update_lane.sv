@@ -44,6 +44,8 @@ module fcu_update_lane (
   logic [3:0]  read_bundle;
   logic [3:0]  read_weight;
   logic        merge_valid;
+  logic        merge_hold;                 // both slots pending and a lookup on the port
+  logic        merge_take;
   logic [7:0]  merge_word;
   logic [3:0]  merge_bundle;
   logic [3:0]  merge_weight;
@@ -79,8 +81,8 @@ module fcu_update_lane (
 
   assign pending_any  = slot_pending[0] || slot_pending[1];
   assign slot_write   = pending_any && !lookup_read;
-  assign direct_write = merge_valid && !pending_any && !lookup_read;
-  assign read_issue   = candidate_valid && !pending_any && !merge_valid && !lookup_read;
+  assign read_issue   = candidate_valid && !pending_any && !lookup_read;
+  assign direct_write = merge_valid && !pending_any && !lookup_read && !read_issue;
 
   assign ram_ce = lookup_read || slot_write || direct_write || read_issue || fill_write;
   assign ram_we = slot_write || direct_write || fill_write;
@@ -99,13 +101,15 @@ module fcu_update_lane (
     end
   end
 
+  // The data select uses fill_write and not direct_write, whose read_issue
+  // term carries every lane's room, to keep that cone off the merge path.
   always_comb begin
     if (slot_write) begin
       ram_write_data = slot_data[write_slot];
-    end else if (direct_write) begin
-      ram_write_data = merge_data;
-    end else begin
+    end else if (fill_write) begin
       ram_write_data = fill_data;
+    end else begin
+      ram_write_data = merge_data;
     end
   end
 
@@ -164,7 +168,7 @@ module fcu_update_lane (
       merge_valid <= 1'b0;
     end else begin
       read_valid  <= read_issue;
-      merge_valid <= read_valid;
+      merge_valid <= read_valid || merge_hold;
     end
   end
 
@@ -199,19 +203,19 @@ module fcu_update_lane (
   end
 
   // MERGE WITH FORWARDING
-  // The word read may miss the lane's own older writes: those still pending
-  // and the one written at the edge that started this cycle. The newest of
-  // them that matches the word replaces the read data.
+  // The word read can miss two older writes of the lane: a slot written at
+  // the edge that opened this cycle, and a slot still pending, which the port
+  // writes at the edge that ends it. The slots hold the two entries before
+  // the merge, and consecutive entries differ in word bit 0, so at most one
+  // slot matches and the select is an OR of the masked words.
   logic [1:0]  slot_match;
-  logic        use_slot0;
-  logic        use_slot1;
   logic [63:0] merge_base;
 
   assign slot_match[0] = (slot_pending[0] || slot_recent[0]) && slot_word[0] == merge_word;
   assign slot_match[1] = (slot_pending[1] || slot_recent[1]) && slot_word[1] == merge_word;
-  assign use_slot0     = slot_match[0] && (!slot_match[1] || !slot_newest);
-  assign use_slot1     = slot_match[1] && (!slot_match[0] || slot_newest);
-  assign merge_base    = use_slot1 ? slot_data[1] : use_slot0 ? slot_data[0] : read_data;
+  assign merge_base    = ({64{slot_match[0]}} & slot_data[0])
+                       | ({64{slot_match[1]}} & slot_data[1])
+                       | ({64{slot_match == 2'b00}} & read_data);
 
   always_comb begin
     for (int field = 0; field < 16; field++)
@@ -219,11 +223,14 @@ module fcu_update_lane (
   end
 
   // PENDING WRITE SLOTS
-  // A merge result always lands in the slot that is not the newest. That slot
-  // is free, because a merge follows at most one older write still pending,
-  // and the lane writes in order.
+  // A merge result always loads the slot that is not the newest. With both
+  // slots pending that slot is the oldest, so the merge completes only at an
+  // edge that writes it, and holds its read register while a lookup takes
+  // the port.
   assign load_slot  = !slot_newest;
   assign write_slot = slot_pending[load_slot] ? load_slot : slot_newest;
+  assign merge_hold = merge_valid && slot_pending[0] && slot_pending[1] && lookup_read;
+  assign merge_take = merge_valid && !merge_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,15 +239,15 @@ module fcu_update_lane (
       slot_newest  <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
-        if (merge_valid && load_slot == 1'(s)) begin
+        if (merge_take && load_slot == 1'(s)) begin
           slot_pending[s] <= !direct_write;
         end else if (slot_write && write_slot == 1'(s)) begin
           slot_pending[s] <= 1'b0;
         end
-        slot_recent[s] <= (merge_valid && load_slot == 1'(s) && direct_write) || (slot_write && write_slot == 1'(s));
+        slot_recent[s] <= slot_write && write_slot == 1'(s);
       end
 
-      if (merge_valid) begin
+      if (merge_take) begin
         slot_newest <= load_slot;
       end
     end
@@ -253,7 +260,7 @@ module fcu_update_lane (
 
     fcu_clock_gate u_slot_gate (
       .clk       (clk),
-      .enable    (merge_valid && load_slot == 1'(s)),
+      .enable    (merge_take && load_slot == 1'(s)),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -302,7 +309,11 @@ module fcu_update_lane (
     if (rst_n && reset_seen) begin
       queue_overflow: assert (queue_count_next <= 4'(QUEUE_DEPTH));
       claim_missed:   assert (wait_count <= CLAIM_WAIT);
-      slot_overrun:   assert (!merge_valid || !slot_pending[load_slot]);
+      slot_overrun:   assert (!merge_take || !slot_pending[load_slot] || (slot_write && write_slot == load_slot));
+      double_match:   assert (!merge_valid || slot_match != 2'b11);
+      slot0_pending:  assert (!(merge_take && slot_match[0] && slot_pending[0]) || (slot_write && write_slot == 1'b0));
+      slot1_pending:  assert (!(merge_take && slot_match[1] && slot_pending[1]) || (slot_write && write_slot == 1'b1));
+      hold_read_lost: assert (!merge_hold || !read_valid);
       fill_collision: assert (!fill_write || !(lookup_read || slot_write || direct_write || read_issue));
     end
   end

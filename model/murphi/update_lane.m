@@ -10,7 +10,7 @@
 -- runs far past five minutes at this size.
 const
   QUEUE_SIZE:   8;
-  PENDING_SIZE: 3;       -- a read starts only with no write pending, so 3 in flight
+  SLOT_COUNT:   2;       -- write slots, so up to 3 reads in flight
   AGE_LIMIT:    16;
   LOOKUP_DELAY: 2;       -- top station, then the partition input register
   WORD_COUNT:   2;
@@ -28,8 +28,8 @@ type
 
   QueueIndex:   0..QUEUE_SIZE-1;
   QueueCount:   0..QUEUE_SIZE;
-  PendingIndex: 0..PENDING_SIZE-1;
-  PendingCount: 0..PENDING_SIZE;
+  SlotIndex:    0..SLOT_COUNT-1;
+  SlotCount:    0..SLOT_COUNT;
 
   -- A cell carries one bundle's weights for destinations 8g+b and 8g+b+4,
   -- which fall in two words of one bank. The weights are chosen when the cell
@@ -47,13 +47,16 @@ type
     data:   Data;        -- read data, once read
   end;
 
-  Write: record
-    valid: boolean;
-    word:  Word;
-    data:  Data;
+  -- A slot's word and data are compared only while it is pending or was
+  -- written at the last edge.
+  Slot: record
+    pending: boolean;
+    recent:  boolean;
+    word:    Word;
+    data:    Data;
   end;
 
-  PortUse: enum { PORT_IDLE, PORT_LOOKUP, PORT_WRITE, PORT_READ, PORT_REFILL };
+  PortUse: enum { PORT_IDLE, PORT_LOOKUP, PORT_WRITE, PORT_DIRECT, PORT_READ, PORT_REFILL };
 
 -- STATE
 
@@ -66,10 +69,10 @@ var
   queue:            array [QueueIndex] of Entry;
   queue_count:      QueueCount;
   read_slot:        Entry;                  -- read issued at the last edge
-  read_register:    Entry;
-  pending:          array [PendingIndex] of Write;
-  pending_count:    PendingCount;
-  last_write:       Write;                  -- update write done at the last edge
+  read_register:    Entry;                  -- merge in this cycle
+  merge_held:       boolean;                -- the merge held at the last edge
+  slot:             array [SlotIndex] of Slot;
+  newest:           SlotIndex;              -- slot loaded by the last merge
   age:              Age;
 
   lookup_ready:     boolean;
@@ -96,16 +99,38 @@ begin
   cell.valid := false;
 end;
 
-procedure ClearWrite(var write: Write);
+procedure ClearSlot(var held: Slot);
 begin
-  undefine write;
-  write.valid := false;
+  undefine held;
+  held.pending := false;
+  held.recent  := false;
+end;
+
+function PendingCount(): SlotCount;
+var
+  count: SlotCount;
+begin
+  count := 0;
+  for s: SlotIndex do
+    if slot[s].pending then
+      count := count + 1;
+    endif;
+  endfor;
+  return count;
+end;
+
+function SlotMatch(s: SlotIndex; word: Word): boolean;
+begin
+  if slot[s].pending | slot[s].recent then
+    return slot[s].word = word;
+  endif;
+  return false;
 end;
 
 function LaneEmpty(): boolean;
 begin
   return !skid[0].valid & queue_count = 0 & !read_slot.valid
-         & !read_register.valid & pending_count = 0;
+         & !read_register.valid & PendingCount() = 0;
 end;
 
 function LookupsEmpty(): boolean;
@@ -165,22 +190,43 @@ procedure Edge(rx_valid: boolean; cell: Cell; lookup_valid: boolean;
                refill_command: boolean; refill_weight: Bit);
 var
   leave:        boolean;
-  waiting:      boolean;
+  candidate:    boolean;
+  busy:         boolean;
+  pending:      SlotCount;
+  in_flight:    0..SLOT_COUNT+2;
+  hold:         boolean;
   port:         PortUse;
-  merged:       Write;
+  match:        array [SlotIndex] of boolean;
+  merged:       Data;
+  load_slot:    SlotIndex;
+  write_slot:   SlotIndex;
+  written:      array [SlotIndex] of boolean;
   first_entry:  Entry;
   second_entry: Entry;
   read_entry:   Entry;
-  next_age:     Age;
 begin
   -- SKID BUFFER OUTPUT
   -- A cell leaves only when the queue has room for both of its entries.
-  leave := skid[0].valid & queue_count + 2 <= QUEUE_SIZE;
+  leave     := skid[0].valid & queue_count + 2 <= QUEUE_SIZE;
+  candidate := queue_count > 0 | leave;
+  pending   := PendingCount();
+  busy      := pending > 0 | read_register.valid | candidate;
+
+  in_flight := pending;
+  if read_slot.valid then
+    in_flight := in_flight + 1;
+  endif;
+  if read_register.valid then
+    in_flight := in_flight + 1;
+  endif;
+  cover "three reads in flight" in_flight = 3;
 
   -- BANK PORT
-  waiting := pending_count > 0 | queue_count > 0 | leave;
+  -- A read waits for pending slot writes but not for a merge in progress,
+  -- which then goes to a slot instead of the port. The merge's own direct
+  -- write comes last.
   if age = AGE_LIMIT then
-    assert waiting "claim with no operation waiting";
+    assert busy "claim with no operation waiting";
   endif;
 
   if lookup_pipe[LOOKUP_DELAY] then
@@ -188,48 +234,74 @@ begin
     port := PORT_LOOKUP;
   elsif refill_active then
     port := PORT_REFILL;
-  elsif pending_count > 0 then
+  elsif pending > 0 then
     port := PORT_WRITE;
-  elsif waiting then
+  elsif candidate then
     port := PORT_READ;
+  elsif read_register.valid then
+    port := PORT_DIRECT;
   else
     port := PORT_IDLE;
   endif;
 
   -- MERGE WITH FORWARDING
-  ClearWrite(merged);
+  -- With both slots pending the merge loads the oldest one, so it completes
+  -- only when the port writes that slot. Under a lookup it holds its read
+  -- register and compares again. The read stage is empty then.
+  hold      := read_register.valid & pending = SLOT_COUNT & port = PORT_LOOKUP;
+  load_slot := 1 - newest;
+  if slot[load_slot].pending then
+    write_slot := load_slot;
+  else
+    write_slot := newest;
+  endif;
+
   if read_register.valid then
-    merged.valid := true;
-    merged.word  := read_register.word;
-    merged.data  := read_register.data;
-    if last_write.valid & last_write.word = read_register.word then
-      merged.data := last_write.data;
+    for s: SlotIndex do
+      match[s] := SlotMatch(s, read_register.word);
+    endfor;
+    assert !(match[0] & match[1]) "both write slots match the merged word";
+
+    merged := read_register.data;
+    if match[0] then
+      merged := slot[0].data;
+    elsif match[1] then
+      merged := slot[1].data;
     endif;
-    for i: PendingIndex do
-      if i < pending_count & pending[i].word = read_register.word then
-        merged.data := pending[i].data;
-      endif;
-    endfor;
-    merged.data[read_register.field] := read_register.weight;
-    for f: Field do
-      if !LaterUpdate(merged.word, f) then
-        assert merged.data[f] = expected[merged.word][f] "write does not hold the newest value of a field";
-      endif;
-    endfor;
+    merged[read_register.field] := read_register.weight;
+
+    if hold then
+      assert !read_slot.valid "read data lost behind a held merge";
+      cover "merge held" true;
+    else
+      assert !slot[load_slot].pending | (port = PORT_WRITE & write_slot = load_slot)
+        "merge loads a pending slot that is not written at its edge";
+      for s: SlotIndex do
+        assert !(match[s] & slot[s].pending) | (port = PORT_WRITE & write_slot = s)
+          "merge forwards from a pending slot that is not written at its edge";
+      endfor;
+      cover "slot 0 forwards" match[0];
+      cover "slot 1 forwards" match[1];
+      cover "pending slot forwards at its write" exists s: SlotIndex do match[s] & slot[s].pending end;
+      cover "slot written at the last edge forwards" exists s: SlotIndex do match[s] & slot[s].recent end;
+      cover "held merge released" merge_held;
+      for f: Field do
+        if !LaterUpdate(read_register.word, f) then
+          assert merged[f] = expected[read_register.word][f] "write does not hold the newest value of a field";
+        endif;
+      endfor;
+    endif;
   endif;
 
   -- RAM WRITE
-  -- The read in the read register was taken one edge before the last write,
-  -- so that write is still compared in the merge after it has left the list.
-  ClearWrite(last_write);
+  for s: SlotIndex do
+    written[s] := false;
+  endfor;
+
   if port = PORT_WRITE then
-    ram[pending[0].word] := pending[0].data;
-    last_write := pending[0];
-    for i := 0 to PENDING_SIZE-2 do
-      pending[i] := pending[i+1];
-    endfor;
-    ClearWrite(pending[PENDING_SIZE-1]);
-    pending_count := pending_count - 1;
+    ram[slot[write_slot].word] := slot[write_slot].data;
+    slot[write_slot].pending := false;
+    written[write_slot] := true;
   elsif port = PORT_REFILL then
     for f: Field do
       ram[refill_word][f] := Tag(refill_word, f, refill_value);
@@ -244,14 +316,34 @@ begin
     endif;
   endif;
 
-  if merged.valid then
-    assert pending_count < PENDING_SIZE "pending writes overflow";
-    pending[pending_count] := merged;
-    pending_count := pending_count + 1;
+  -- SLOT LOAD
+  -- Every merge that completes loads the slot that is not the newest, also
+  -- when it writes straight to the port. Only a slot write marks a slot as
+  -- written at the last edge, because a direct write of entry k-2 never
+  -- falls on the edge that opens the merge of entry k.
+  if read_register.valid & !hold then
+    slot[load_slot].word := read_register.word;
+    slot[load_slot].data := merged;
+    if port = PORT_DIRECT then
+      ram[read_register.word] := merged;
+    else
+      slot[load_slot].pending := true;
+    endif;
+    newest := load_slot;
   endif;
 
+  for s: SlotIndex do
+    slot[s].recent := written[s];
+    if !slot[s].pending & !slot[s].recent then
+      ClearSlot(slot[s]);
+    endif;
+  endfor;
+
   -- READ PIPELINE
-  read_register := read_slot;
+  merge_held := hold;
+  if !hold then
+    read_register := read_slot;
+  endif;
   ClearEntry(read_slot);
 
   if leave then
@@ -280,15 +372,14 @@ begin
   endif;
 
   -- AGING
-  -- The age counts the cycles that the lane has waited for its port since it
-  -- last had it.
-  if !waiting | port = PORT_WRITE | port = PORT_READ then
-    next_age := 0;
-  else
+  -- The age counts the edges in a row that a busy lane has lost to lookups.
+  assert !(busy & port = PORT_IDLE) "busy lane leaves its port idle";
+  if busy & port = PORT_LOOKUP then
     assert age < AGE_LIMIT "update lane waits past the aging limit";
-    next_age := age + 1;
+    age := age + 1;
+  else
+    age := 0;
   endif;
-  age := next_age;
 
   -- LOOKUPS
   for i := LOOKUP_DELAY to 2 by -1 do
@@ -376,11 +467,11 @@ begin
   queue_count := 0;
   ClearEntry(read_slot);
   ClearEntry(read_register);
-  for i: PendingIndex do
-    ClearWrite(pending[i]);
+  merge_held := false;
+  for s: SlotIndex do
+    ClearSlot(slot[s]);
   endfor;
-  pending_count := 0;
-  ClearWrite(last_write);
+  newest := 0;
   age := 0;
 
   lookup_ready := true;
