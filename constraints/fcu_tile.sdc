@@ -42,6 +42,14 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# DESIGN RULES
+# The flow splits nets above 32 loads. A decoded enable of 113 loads, on one
+# SLVT buffer, came out of routing at 347 ps of slew against 320 ps, over
+# what repair had estimated from the placement.
+if {$mode eq "flow"} {
+  set_max_fanout 32 [current_design]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

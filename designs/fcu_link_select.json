@@ -53,6 +53,7 @@
       "+test=init",
       "+test=traffic",
       "+test=latency",
+      "+test=forwarding",
       "+test=one_bank",
       "+test=skid",
       "+test=refill",

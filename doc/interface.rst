@@ -273,9 +273,11 @@ four banks of 256 words: bank dest[1:0], word dest[9:2], bundle b in bits
 - Latency: the requirement is that every level of a cell accepted at the top
   port at edge n is written by edge n + 10 when uncontended. Here level i is
   written at edge n + 4 for i = 0 to 3 (word 2g) and n + 5 for i = 4 to 7
-  (word 2g+1) when no lookup for its bank is accepted at edges n to n + 3 and
-  every update of earlier cells was written by edge n + 1. No level is ever
-  written earlier than these edges.
+  (word 2g+1) when no lookup for its bank is accepted at edges n to n + 3, no
+  later cell is accepted at edges n + 1 to n + 3, and every update of earlier
+  cells was written by edge n + 1. A later cell's reads go ahead of these
+  writes, so two cells accepted back to back write the first cell's words at
+  n + 5 and n + 6. No level is ever written earlier than n + 4 and n + 5.
 - Under contention a lane with work uses every edge that carries no lookup
   for its bank and loses at most 16 edges in a row (aging rule below), so it
   does each operation it owes within 17 edges. The write of a field update

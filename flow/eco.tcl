@@ -141,72 +141,15 @@ foreach inst [dict keys $drivers] {
 puts "ECO: [dict size $drivers] drivers of slow pins"
 puts "ECO: $swaps threshold voltage swaps"
 
-# HOLD BUFFERS
-# Endpoints that the swaps leave short of the hold margin get buffers in
-# front of their pins, one at a time up to four. The rest of the layout is
-# locked while the new cells are legalized, and only the nets that they
-# split are routed again.
+# HOLD MISSES LEFT
+# A scan enable pin is timed only in the flow's own mode, since sign-off
+# holds scan_en constant in both of its modes.
 set margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
-set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1]
-set end_pins [lsort -unique [lmap path_end $ends { get_full_name [[$path_end path] pin] }]]
-puts "ECO: [llength $end_pins] endpoints short of hold after the swaps"
-if { [llength $end_pins] } {
-  remove_fillers
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [[$path_end path] pin]
+  if { [get_property $pin lib_pin_name] ne "SE" } {
+    puts [format "ECO: hold %7.2f ps at %s" [expr { [$path_end slack] * 1e12 }] [get_full_name $pin]]
   }
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  global_route -start_incremental
-
-  set touched {}
-  set added 0
-  foreach name $end_pins {
-    for { set round 0 } { $round < 4 } { incr round } {
-      set pin [get_pins $name]
-      if { [end_slack $pin min] >= $margin } {
-        break
-      }
-      lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      incr added
-      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins $pin \
-        -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
-
-      # The tool appends a number to the names, so the new net and buffer
-      # are found from the endpoint.
-      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-      lappend touched $net
-      set buffer [[$net getFirstOutput] getInst]
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  foreach net [lsort -unique $touched] {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  set route_args {}
-  foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
-      lappend route_args $option $::env($variable)
-    }
-  }
-  detailed_route {*}$route_args -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  puts "ECO: $added hold buffers on [llength $end_pins] endpoints"
 }
 
 report_worst_slack -max

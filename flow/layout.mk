@@ -34,7 +34,6 @@ export HOLD_SLACK_MARGIN = 5
 # margin that flat timing costs a partition and for slew up to 10 ps under
 # Liberty's 320 ps limit.
 export ECO_HOLD_MARGIN = 5
-export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
 export ECO_SLEW_PS = 310
 
 # PIN ACCESS

@@ -301,11 +301,13 @@ module fcu_update_lane (
   // undefined, and the synchronized reset can read released before the port
   // reset has passed the synchronizer.
   logic reset_seen;
+  logic merge_held;                        // the merge held at the last edge
 
   initial reset_seen = 1'b0;
 
   always @(posedge clk) begin
     reset_seen <= reset_seen || !rst_n;
+    merge_held <= merge_hold;
     if (rst_n && reset_seen) begin
       queue_overflow: assert (queue_count_next <= 4'(QUEUE_DEPTH));
       claim_missed:   assert (wait_count <= CLAIM_WAIT);
@@ -315,6 +317,13 @@ module fcu_update_lane (
       slot1_pending:  assert (!(merge_take && slot_match[1] && slot_pending[1]) || (slot_write && write_slot == 1'b1));
       hold_read_lost: assert (!merge_hold || !read_valid);
       fill_collision: assert (!fill_write || !(lookup_read || slot_write || direct_write || read_issue));
+
+      // Forwarding points. The two slots never match together, so there is
+      // no select between them to cover.
+      slot0_forward:   cover (merge_take && slot_match[0]);
+      slot1_forward:   cover (merge_take && slot_match[1]);
+      pending_forward: cover (merge_take && |(slot_match & slot_pending));
+      hold_release:    cover (merge_take && merge_held);
     end
   end
 

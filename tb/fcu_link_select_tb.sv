@@ -74,8 +74,16 @@ module fcu_link_select_tb;
   localparam logic [8:0]  ADDRESS_LFSR = 9'h002;
   localparam logic [8:0]  COMMAND_REFILL = 9'h001;
   localparam int          RESULT_LATENCY = 7;         // sampled edges from capture to result, 6 register stages
-  localparam int          WRITE_LATENCY = 5;          // lookup captured this many edges after the cell sees its weight
-  localparam int          CONTENDED_WINDOW = 600;     // 12 entries ahead, two operations each, 16 cycles per operation
+  localparam int          LOOKUP_SEES = 1;            // a lookup accepted at edge m sees the writes made by edge m + 1
+  localparam int          LOW_WRITE = 4;              // levels 0 to 3 written at n + 4 uncontended, never earlier
+  localparam int          HIGH_WRITE = 5;             // levels 4 to 7 at n + 5
+  localparam int          CONTENDED_WRITE = 629;      // every level written by n + 629
+  localparam int          CONTENDING_EDGES = 4;       // lookups for the bank at n to n + 3 and later cells at n + 1 to n + 3 contend
+  localparam int          HELD_CLAIM_CYCLES = 17;     // 16 edges lost to lookups, then one claimed
+  localparam int          HELD_CELL_CYCLES = 68;      // four port operations a cell, one per claim
+  localparam int          HELD_CELLS = 20;
+  localparam int          FIELD_LOOKUPS = 64;         // most lookups spent on one destination to tell each field apart
+  localparam int          FORWARD_QUIET_CYCLES = 40;
   localparam int          INIT_CYCLES = 256;
   localparam int          READY_RISE_LIMIT = 330;     // initialization plus pipeline, after the release edge
   localparam int          IDLE_CYCLES = 600;
@@ -139,9 +147,10 @@ module fcu_link_select_tb;
   int          pending_bundle [$];
   int          pending_weight [$];
   longint      pending_cycle [$];
+  bit          pending_high [$];            // level 4 to 7, word 2g+1
+  bit          pending_contended [$];
   logic [31:0] level_map = LEVEL_MAP_RESET;
   logic [15:0] lfsr = LFSR_RESET;
-  int          update_window = CONTENDED_WINDOW;
   longint      cells_accepted = 0;
   longint      lookups_served = 0;
   longint      results_seen = 0;
@@ -181,28 +190,79 @@ module fcu_link_select_tb;
     return {16{weight}};
   endfunction
 
-  function automatic void model_reset();
-    for (int index = 0; index < 1024; index++) committed[index] = replicate(LEVEL_MAP_RESET[3:0]);
+  function automatic void model_clear();
     pending_index.delete();
     pending_bundle.delete();
     pending_weight.delete();
     pending_cycle.delete();
+    pending_high.delete();
+    pending_contended.delete();
+  endfunction
+
+  function automatic void model_reset();
+    for (int index = 0; index < 1024; index++) committed[index] = replicate(LEVEL_MAP_RESET[3:0]);
+    model_clear();
     level_map = LEVEL_MAP_RESET;
     lfsr = LFSR_RESET;
   endfunction
 
   function automatic void model_refill();
     for (int index = 0; index < 1024; index++) committed[index] = replicate(level_map[3:0]);
-    pending_index.delete();
-    pending_bundle.delete();
-    pending_weight.delete();
-    pending_cycle.delete();
+    model_clear();
   endfunction
 
+  // Cycles below are the bench's pin cycles. The top port's edges are one earlier for cells and
+  // lookups alike, so every difference between them is the same.
+
+  // Edges after its cell by which an update is written for certain
+  function automatic int latest_write(input int position);
+    if (pending_contended[position]) return CONTENDED_WRITE;
+    return pending_high[position] ? HIGH_WRITE : LOW_WRITE;
+  endfunction
+
+  // Updates that every later lookup sees move into the committed words. A lookup or a later
+  // cell can still contend an update until CONTENDING_EDGES - 1 cycles after its cell.
+  function automatic void model_retire(input longint now);
+    int index;
+    while (pending_cycle.size() != 0 && pending_cycle[0] + latest_write(0) <= now + LOOKUP_SEES &&
+           pending_cycle[0] + CONTENDING_EDGES - 1 <= now) begin
+      index = pending_index.pop_front();
+      committed[index] = set_field(committed[index], pending_bundle.pop_front(), pending_weight.pop_front());
+      void'(pending_cycle.pop_front());
+      void'(pending_high.pop_front());
+      void'(pending_contended.pop_front());
+    end
+  endfunction
+
+  // A lookup for a bank contends the updates of that bank from cells taken in its own cycle
+  // and the CONTENDING_EDGES - 1 cycles before
+  function automatic void model_contend(input logic [1:0] bank, input longint now);
+    for (int position = pending_cycle.size() - 1; position >= 0; position--) begin
+      if (pending_cycle[position] + CONTENDING_EDGES - 1 < now) break;
+      if (pending_index[position] / 256 == int'(bank)) pending_contended[position] = 1'b1;
+    end
+  endfunction
+
+  // A cell contends every update of the cells taken in the CONTENDING_EDGES - 1 cycles before,
+  // whatever the bank, because its reads go ahead of their writes
+  function automatic void model_follow(input longint now);
+    for (int position = pending_cycle.size() - 1; position >= 0; position--) begin
+      if (pending_cycle[position] + CONTENDING_EDGES - 1 < now) break;
+      if (pending_cycle[position] < now) pending_contended[position] = 1'b1;
+    end
+  endfunction
+
+  // A cell is uncontended only when every update of earlier cells was written by its own
+  // cycle + 1, which leaves nothing pending after the retirement. The cells before are marked
+  // first, since the retirement at their cycle + 3 would otherwise commit them.
   function automatic void model_cell(input logic [39:0] received, input longint accept_cycle);
     int   bundle;
     int   group;
     int   dest;
+    bit   behind;
+    model_follow(accept_cycle);
+    model_retire(accept_cycle);
+    behind = pending_cycle.size() != 0;
     for (int i = 0; i < 8; i++) begin
       bundle = int'(received[34:31]);
       group = int'(received[30:24]);
@@ -211,31 +271,31 @@ module fcu_link_select_tb;
       pending_bundle.push_back(bundle);
       pending_weight.push_back(int'(level_map[4*received[3*i +: 3] +: 4]));
       pending_cycle.push_back(accept_cycle);
+      pending_high.push_back(i >= 4);
+      pending_contended.push_back(behind);
     end
   endfunction
 
-  // Updates old enough to be written for certain move into the committed words
-  function automatic void model_retire(input longint now);
-    int index;
-    while (pending_cycle.size() != 0 && pending_cycle[0] + update_window <= now) begin
-      index = pending_index.pop_front();
-      committed[index] = set_field(committed[index], pending_bundle.pop_front(), pending_weight.pop_front());
-      void'(pending_cycle.pop_front());
-    end
-  endfunction
-
-  // Bundles the lookup may return, from the word with any prefix of its pending updates applied
+  // Bundles the lookup may return. It sees a prefix, in acceptance order, of the pending updates
+  // of its word. The prefix holds every update written for certain by now + LOOKUP_SEES and
+  // none whose earliest write is later.
   function automatic logic [15:0] model_lookup(input logic [9:0] dest, input longint now, input bit served);
     logic [15:0] allowed;
     logic [63:0] word;
     int          index;
+    int          earliest;
     model_retire(now);
     index = word_index(dest);
     word = committed[index];
     allowed = 16'd1 << weighted_pick(word, lfsr[7:0], dest);
     for (int position = 0; position < pending_index.size(); position++) begin
-      if (pending_index[position] == index) begin
-        word = set_field(word, pending_bundle[position], pending_weight[position]);
+      if (pending_index[position] != index) continue;
+      earliest = pending_high[position] ? HIGH_WRITE : LOW_WRITE;
+      if (pending_cycle[position] + earliest > now + LOOKUP_SEES) break;
+      word = set_field(word, pending_bundle[position], pending_weight[position]);
+      if (pending_cycle[position] + latest_write(position) <= now + LOOKUP_SEES) begin
+        allowed = 16'd1 << weighted_pick(word, lfsr[7:0], dest);
+      end else begin
         allowed |= 16'd1 << weighted_pick(word, lfsr[7:0], dest);
       end
     end
@@ -266,13 +326,16 @@ module fcu_link_select_tb;
   longint      claim_last_low = 0;
   longint      claim_gap_shortest = 1000000;
   bit          measure_claims = 1'b0;
-  longint      window_cycles = 0;
-  longint      window_lookup_low = 0;
-  bit          measure_window = 1'b0;
+  longint      lookup_low_total = 0;
+  int          rx_low_run = 0;
+  bit          plan_armed = 1'b0;
+  longint      plan_anchor = -1;
   logic [15:0] result_expected [16];
   bit          result_pending [16];
   bit          result_optional [16];
   logic [3:0]  file_results [$];
+  logic [3:0]  field_results [$];
+  bit          field_capture = 1'b0;
   bit          file_compare = 1'b0;
   longint      optional_until = -1;
 
@@ -320,16 +383,17 @@ module fcu_link_select_tb;
       if (claim_last_low != 0 && cycle - claim_last_low < claim_gap_shortest) claim_gap_shortest = cycle - claim_last_low;
       claim_last_low = cycle;
     end
-    if (measure_window) begin
-      window_cycles++;
-      if (!lookup_ready) window_lookup_low++;
-    end
+    if (!lookup_ready) lookup_low_total++;
+    rx_low_run = rx_ready ? 0 : rx_low_run + 1;
 
-    // Received cells
+    // Received cells, with the lookup of this edge contending them and the cells before
+    if (lookup_valid) model_contend(lookup_dest[1:0], cycle);
     if (rx_valid && rx_ready) begin
       if (refill_active && !refill_seen && lookup_low_run >= 2) report_error("cell accepted while the refill holds the readies low");
       model_cell(rx_cell, cycle);
+      if (lookup_valid) model_contend(lookup_dest[1:0], cycle);
       cells_accepted++;
+      if (plan_armed && plan_anchor < 0) plan_anchor = cycle;
       previous_rx_accept = last_rx_accept;
       last_rx_accept = cycle;
       if (measure_rx) begin
@@ -346,6 +410,7 @@ module fcu_link_select_tb;
         if ($isunknown(result_bundle) || !result_expected[slot][result_bundle]) begin
           report_error($sformatf("lookup result %0d, allowed bundles %016b", result_bundle, result_expected[slot]));
         end
+        if (field_capture) field_results.push_back(result_bundle);
         if (file_compare) begin
           from_file = file_results.pop_front();
           if (result_bundle != from_file) begin
@@ -401,6 +466,8 @@ module fcu_link_select_tb;
   int          forced_when_low = 0;
   int          recent_banks [8];
   int          recent_position = 0;
+  int          plan_offsets [$];             // pin cycles after the first planned cell is taken
+  logic [9:0]  plan_dests [$];
 
   always @(posedge clk) lookup_ready_sampled = lookup_ready === 1'b1;
 
@@ -422,7 +489,11 @@ module fcu_link_select_tb;
   always @(negedge clk) begin
     lookup_valid = 1'b0;
     lookup_dest = 10'($urandom);
-    if (force_lookup) begin
+    if (plan_anchor >= 0 && plan_offsets.size() != 0 && cycle + 1 - plan_anchor == plan_offsets[0]) begin
+      lookup_valid = 1'b1;
+      lookup_dest = plan_dests.pop_front();
+      void'(plan_offsets.pop_front());
+    end else if (force_lookup) begin
       lookup_valid = 1'b1;
       lookup_dest = force_dest;
       force_lookup = 1'b0;
@@ -1022,7 +1093,6 @@ module fcu_link_select_tb;
     // Level 7 maps to 0 and level 6 to 1, everything else to 0
     write_level_map(32'h 0100_0000);
     refill();
-    update_window = WRITE_LATENCY;
 
     // One lookup at each offset after a cell, on the bank the cell writes
     for (int offset = 1; offset <= 12; offset++) begin
@@ -1031,7 +1101,6 @@ module fcu_link_select_tb;
       end
     end
     settle();
-    update_window = CONTENDED_WINDOW;
 
     // Two updates of one field and of two fields of one word in back-to-back cells
     write_level_map(32'h 0123_4567);
@@ -1106,40 +1175,218 @@ module fcu_link_select_tb;
     repeat (quiet_cycles) @(negedge clk);
   endtask
 
+  // DIRECTED FORWARDING RUN
+  // Lookups of one destination until each field that changed has altered some pick. The LFSR
+  // values are known ahead, so the number of lookups is planned from the scoreboard's LFSR.
+  task automatic check_fields(input logic [9:0] dest, input logic [63:0] original);
+    logic [63:0] word;
+    logic [63:0] other;
+    logic [15:0] state;
+    logic [15:0] changed;
+    logic [15:0] untold;
+    logic [15:0] stale;
+    logic [7:0]  r_values [$];
+    int          limit;
+
+    word = committed[word_index(dest)];
+    for (int b = 0; b < 16; b++) changed[b] = word[4*b +: 4] != original[4*b +: 4];
+    untold = changed;
+    state = lfsr;
+    while (untold != 0 && r_values.size() < FIELD_LOOKUPS) begin
+      for (int b = 0; b < 16; b++) begin
+        other = set_field(word, b, int'(original[4*b +: 4]));
+        if (untold[b] && weighted_pick(other, state[7:0], dest) != weighted_pick(word, state[7:0], dest)) untold[b] = 1'b0;
+      end
+      r_values.push_back(state[7:0]);
+      state = lfsr_next(state);
+    end
+    if (untold != 0) report_error($sformatf("no planned lookup of %03h tells bundles %016b from their old weights", dest, untold));
+
+    // Wrong picks, then the verdict on each field, are all reported before the error limit applies
+    limit = max_errors;
+    max_errors = error_count + r_values.size() + 18;
+    field_results.delete();
+    field_capture = 1'b1;
+    foreach (r_values[index]) lookup_list.push_back(dest);
+    lookup_mode = LOOKUP_LIST;
+    wait_lookup_list();
+    lookup_mode = LOOKUP_OFF;
+    field_capture = 1'b0;
+
+    // Field verdicts
+    stale = '0;
+    if (field_results.size() != r_values.size()) begin
+      report_error($sformatf("%0d of %0d lookups of %03h answered", field_results.size(), r_values.size(), dest));
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        other = set_field(word, b, int'(original[4*b +: 4]));
+        foreach (r_values[index]) begin
+          if (changed[b] && weighted_pick(other, r_values[index], dest) != weighted_pick(word, r_values[index], dest) &&
+              field_results[index] == weighted_pick(other, r_values[index], dest)) stale[b] = 1'b1;
+        end
+        if (stale[b]) begin
+          report_error($sformatf("destination %03h bundle %0d picks as its old weight %0d, not %0d", dest, b,
+                                 original[4*b +: 4], word[4*b +: 4]));
+        end
+      end
+      foreach (r_values[index]) begin
+        if (stale == 0 && field_results[index] != weighted_pick(word, r_values[index], dest)) begin
+          report_error($sformatf("destination %03h picks %0d with r %02h, the word %016h gives %0d", dest,
+                                 field_results[index], r_values[index], word, weighted_pick(word, r_values[index], dest)));
+        end
+      end
+    end
+    max_errors = limit;
+    if (error_count >= max_errors) finish_fail("error limit reached");
+  endtask
+
+  // Two cells taken on consecutive cycles, both for group first_group unless split is set, with
+  // lookups of their words on one bank at up to two pin cycles after the first cell (0 for none).
+  task automatic forwarding_pair(input int first_group, input bit split, input int bank, input int first_offset,
+                                 input int second_offset);
+    logic [63:0] original [16];
+    logic [23:0] levels [2];
+    int          groups [2];
+    int          bundles [2];
+
+    groups[0] = first_group;
+    groups[1] = split ? first_group + 1 : first_group;
+    // A word whose only weight sits at bundle dest[3:0] picks the same as an empty word, so
+    // each bundle is taken from the half that its group's destinations do not select.
+    bundles[0] = 8 * (1 - groups[0] % 2) + int'(random_below(8));
+    bundles[1] = 8 * (1 - groups[1] % 2) + (bundles[0] + 1 + int'(random_below(7))) % 8;
+    for (int order = 0; order < 2; order++) begin
+      for (int index = 0; index < 8; index++) levels[order][3*index +: 3] = 3'(1 + random_below(7));
+    end
+    for (int index = 0; index < 16; index++) original[index] = committed[word_index(10'(8 * first_group + index))];
+
+    if (first_offset != 0) begin
+      plan_offsets.push_back(first_offset);
+      plan_dests.push_back(10'(8 * first_group + bank));
+    end
+    if (second_offset != 0) begin
+      plan_offsets.push_back(second_offset);
+      plan_dests.push_back(10'(8 * first_group + bank + 4));
+    end
+    plan_anchor = -1;
+    plan_armed = 1'b1;
+    cell_interval = 1;
+    cell_pending.push_back(make_cell(bundles[0], groups[0], levels[0]));
+    cell_pending.push_back(make_cell(bundles[1], groups[1], levels[1]));
+    wait_cells_sent();
+    plan_armed = 1'b0;
+    if (last_rx_accept - previous_rx_accept != 1) begin
+      report_error($sformatf("cells of group %0d taken %0d cycles apart, not back to back", first_group,
+                             last_rx_accept - previous_rx_accept));
+    end
+    repeat (FORWARD_QUIET_CYCLES) @(negedge clk);
+    if (plan_offsets.size() != 0) report_error($sformatf("%0d planned lookups not sent", plan_offsets.size()));
+    plan_offsets.delete();
+    plan_dests.delete();
+    plan_anchor = -1;
+    cell_interval = 8;
+
+    settle();
+    for (int index = 0; index < (split ? 16 : 8); index++) check_fields(10'(8 * first_group + index), original[index]);
+  endtask
+
+  task automatic test_forwarding();
+    int group;
+
+    // Level 0 maps to weight 0, so the refill clears every field, and levels 1 to 7 map to weights
+    // close enough that a few lookups tell every field of a pair apart
+    write_level_map(32'h CBA9_8760);
+    refill();
+
+    // Each pair steers the lane of one bank, and the other three lanes see no lookup. A lookup
+    // taken k cycles after the first cell reads at n + k + 2, where the first cell is accepted
+    // at the top port at edge n.
+    group = 0;
+    for (int bank = 0; bank < 4; bank++) begin
+      // No lookup: the entry for word 2g of the second cell takes the first cell's word from slot 1
+      forwarding_pair(group, 1'b0, bank, 0, 0);
+
+      // Lookups 1 and 2 cycles after the first cell: the entry for word 2g+1 of the second cell
+      // takes the first cell's word from slot 0
+      forwarding_pair(group + 1, 1'b0, bank, 1, 2);
+
+      // One lookup 3 cycles after: both slots are pending, and the merge takes word 2g from the
+      // older slot as the port writes it
+      forwarding_pair(group + 2, 1'b0, bank, 3, 0);
+
+      // Lookups 3 and 4 cycles after: the merge holds for one cycle and is then released as above
+      forwarding_pair(group + 3, 1'b0, bank, 3, 4);
+
+      // The same hold with the second cell in the next group, so nothing is forwarded
+      forwarding_pair(group + 4, 1'b1, bank, 3, 4);
+
+      // One lookup of word 2g+1 4 cycles after. The second cell contends the first, so the lookup
+      // may see the first cell's levels 4 to 7 or not, and must not see the second cell's.
+      forwarding_pair(group + 6, 1'b0, bank, 0, 4);
+      group += 7;
+    end
+    sweep_lookups();
+  endtask
+
   // LOOKUPS HELD ON ONE BANK AND ON ONE DESTINATION RUN
+  // The rate is taken between cells accepted while the skid buffer stays full, so
+  // the cells that first fill the queues and the skid buffer are left out.
   task automatic held_lookups(input lookup_mode_t mode, input logic [9:0] target, input int cells);
-    real    low_share;
     real    cell_rate;
+    real    low_spacing;
     longint start_cycle;
     longint start_cells;
+    longint start_low;
+    longint end_cycle;
+    longint end_cells;
+    longint end_low;
+    longint deadline;
+    bit     opened;
 
     lookup_mode = mode;
     lookup_fixed = target;
     repeat (20) @(negedge clk);
-    start_cycle = cycle;
-    start_cells = cells_accepted;
-    window_cycles = 0;
-    window_lookup_low = 0;
     claim_last_low = 0;
     claim_gap_shortest = 1000000;
-    measure_window = 1'b1;
     measure_claims = 1'b1;
     for (int index = 0; index < cells; index++) begin
       cell_pending.push_back(make_cell(int'(random_below(16)), mode == LOOKUP_DEST ? int'(target[9:3]) : int'(random_below(128)),
                                        24'($urandom)));
     end
+
+    // Window opens at the first cell accepted after the skid buffer has been full for one claim period
+    deadline = cycle + 4000;
+    while (rx_low_run < HELD_CLAIM_CYCLES && cycle < deadline) @(negedge clk);
+    start_cells = cells_accepted;
+    while (cells_accepted == start_cells && cycle < deadline) @(negedge clk);
+    opened = cycle < deadline;
+    start_cycle = last_rx_accept;
+    start_cells = cells_accepted;
+    start_low = lookup_low_total;
+
+    // and closes at the last cell of the list, which still waits behind a full skid buffer
     wait_cells_sent();
+    end_cycle = last_rx_accept;
+    end_cells = cells_accepted;
+    end_low = lookup_low_total;
     repeat (100) @(negedge clk);
-    measure_window = 1'b0;
     measure_claims = 1'b0;
-    low_share = real'(window_lookup_low) / real'(window_cycles);
-    cell_rate = real'(cycle - start_cycle) / real'(cells_accepted - start_cells);
-    $display("lookups held on %03h (mode %0d): lookup_ready low in %0.3f of cycles, %0.1f cycles per cell, claims %0d or more apart",
-             target, mode, low_share, cell_rate, claim_gap_shortest);
-    if (low_share > 0.52) report_error($sformatf("lookup_ready low in %0.3f of the cycles, more than half", low_share));
-    if (window_lookup_low == 0) report_error("lookup_ready never fell, so the updates had no claimed cycle");
+
+    if (!opened || end_cells - start_cells < HELD_CELLS) begin
+      report_error($sformatf("lookups held on %03h: the skid buffer never stayed full for %0d cells", target, HELD_CELLS));
+    end else begin
+      cell_rate = real'(end_cycle - start_cycle) / real'(end_cells - start_cells);
+      low_spacing = end_low == start_low ? 0.0 : real'(end_cycle - start_cycle) / real'(end_low - start_low);
+      $display("lookups held on %03h (mode %0d): %0.2f cycles per cell over %0d cells, lookup_ready low in 1 of %0.2f cycles, claims %0d or more apart",
+               target, mode, cell_rate, end_cells - start_cells, low_spacing, claim_gap_shortest);
+      if (cell_rate < HELD_CELL_CYCLES - 1.0 || cell_rate > HELD_CELL_CYCLES + 1.0) begin
+        report_error($sformatf("held stream gives %0.2f cycles per cell, not %0d +/- 1", cell_rate, HELD_CELL_CYCLES));
+      end
+      if (low_spacing < HELD_CLAIM_CYCLES - 0.5 || low_spacing > HELD_CLAIM_CYCLES + 0.5) begin
+        report_error($sformatf("lookup_ready low in 1 of %0.2f cycles, not 1 of %0d", low_spacing, HELD_CLAIM_CYCLES));
+      end
+    end
     if (claim_gap_shortest < 16) report_error($sformatf("claims %0d cycles apart, before 16 lost cycles", claim_gap_shortest));
-    if (cell_rate > 100.0) report_error($sformatf("updates stalled behind the lookups, %0.1f cycles per cell", cell_rate));
     settle();
     sweep_lookups();
   endtask
@@ -1521,6 +1768,7 @@ module fcu_link_select_tb;
       "init":       test_init();
       "traffic":    test_traffic();
       "latency":    test_latency();
+      "forwarding": test_forwarding();
       "one_bank":   test_one_bank();
       "skid":       test_skid();
       "refill":     test_refill();
