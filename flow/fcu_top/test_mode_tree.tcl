@@ -7,7 +7,9 @@
 # tile's pin.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
-set port_net [[$block findBTerm test_mode] getNet]
+
+# The net that reaches the tiles, behind the port buffer once there is one
+set port_net [[[$block findInst u_tile0] findITerm test_mode] getNet]
 
 proc tree_buffer { name master input x y } {
   set block [ord::get_db_block]
@@ -23,6 +25,10 @@ proc tree_buffer { name master input x y } {
 set pin_box [lindex [[lindex [[$block findBTerm test_mode] getBPins] 0] getBoxes] 0]
 set port_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set port_y [expr { [$pin_box yMax] + 2 * $microns }]
+set driver [$port_net getFirstOutput]
+if { $driver ne "NULL" } {
+  lassign [[$driver getInst] getLocation] port_x port_y
+}
 set loads [lmap iterm [$port_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 set root_net [tree_buffer test_mode_root BUFx8_ASAP7_75t_R $port_net $port_x $port_y]
 
