@@ -147,7 +147,10 @@ if {$test_clock} {
   set_output_delay {*}$core -max 770 $core_scan_out
   set_output_delay {*}$ring -max 1850 [get_ports {scan_out[15]}]
 }
-set_input_delay {*}$core -min -50 $core_scan_in
+# The chain heads take -30 ps, inside the 45 ps that run 7's contexts left
+# on this group. At -50 ps the flow stopped at one hold buffer on six chain
+# heads and left them 22 ps short at FF.
+set_input_delay {*}$core -min -30 $core_scan_in
 set_output_delay {*}$core -min -50 $core_scan_out
 set_output_delay {*}$ring -min -60 [get_ports {scan_out[15]}]
 

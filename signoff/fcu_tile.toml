@@ -88,7 +88,7 @@ input_ns = [-0.05, 3.4]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
-input_ns = [-0.05, 0.65]
+input_ns = [-0.03, 0.65]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -98,7 +98,7 @@ output_ns = [-0.05, 0.77]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [-0.05, 3.4]
+input_ns = [-0.03, 3.4]
 
 [[timing.port]]
 name = ["scan_out"]
