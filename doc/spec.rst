@@ -524,11 +524,11 @@ Pins                                  Clock      Old min/max  New min/max  Run 7
 ``level_valid``                       clk        -100/300     -60/690      -367.5   22.5     22.5
 ``ring_in_*``, ``node_id``            ring_clk   -200/500     -100/1200    -484.3   134.8    69.6
 ``ring_out_*``                        ring_clk   -200/500     -100/1200    -590.0   110.0    100.3
-``scan_in`` (core chains), func       clk        -50/550      -50/650      -55.0    45.0     45.0
+``scan_in`` (core chains), func       clk        -50/550      -30/650      -55.0    45.0     25.0
 ``scan_out`` (core chains), func      clk        -50/550      -50/770      -173.0   47.0     47.0
 ``scan_in[15]``, func                 ring_clk   -200/1800    -100/1850    25.1     29.8     23.7
 ``scan_out[15]``, func                ring_clk   -200/1800    -60/1850     35.5     85.5     31.2
-``scan_in`` (core chains), shift      test clk   -50/3300     -50/3400     -8.6     60.3     60.3
+``scan_in`` (core chains), shift      test clk   -50/3300     -30/3400     -8.6     60.3     40.3
 ``scan_out`` (core chains), shift     test clk   -50/3300     -50/3500     -119.3   80.7     80.7
 ``scan_in[15]``, shift                test clk   -200/3300    -170/3400    50.5     20.5     66.0
 ``scan_out[15]``, shift               test clk   -200/3300    -60/3400     -55.9    44.1     88.0
