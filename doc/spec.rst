@@ -325,21 +325,29 @@ and read data. A Murphi model checks the protocol (section Verification).
 Floorplan
 ---------
 
-The outlines come from the first synthesis. The core area is the cell area
-plus the scan swap, times 1.10 for tree and repair growth, plus the RAMs,
-over the planned utilization (runs/first_synthesis.rst):
+The outlines are sized from the synthesized netlist. The core area is the
+cell area plus the scan swap, grown by what routing added to a layout of the
+level (8.3% in the tile's first layout, 3,543 to 3,839 um2, and 10% in the
+link select), plus the RAMs, over the planned utilization. Among the widths
+within four grid steps of the planned aspect, or of the least height that the
+RAM column needs, the one with the smallest die is kept. The die area goals
+of the limits (8,170 um2 for the tile, 9,380 um2 for the link select) hold
+each outline from above. The project's utilization check accepts a routed
+utilization up to 1.5 points over the plan: a point is about 2% of the cell
+and macro area, and the routed cell area of one tile netlist moved by 2.3%
+between two layouts (route trial and layout_1).
 
-- fcu_tile is 65.232 x 127.44 um (core 63.072 x 125.28 um). Depth pins are
-  on the north edge, and the level, ring, clock, reset, scan and node id pins
-  on the south edge. The four RAMs stand in a column along the east edge at
-  mid height, unflipped, so that their pins on the left edge face west into
-  the lanes.
-- fcu_link_select is 103.248 x 89.64 um (core 101.088 x 87.48 um, just above
-  two stacked RAMs and their halos). The RAMs stand two high along the west
-  edge, mirrored so their pins face east, and two high along the east edge,
-  unflipped. Each bank's lane sits beside its RAM's pins, and the lookup
-  select and weighted pick run up the centre. All signal pins are on the
-  south edge.
+- fcu_tile is 64.368 x 126.9 um, 8,168.3 um2 (core 62.208 x 124.74 um).
+  Depth pins are on the north edge, and the level, ring, clock, reset, scan
+  and node id pins on the south edge. The four RAMs stand in a column along
+  the east edge at mid height, unflipped, so that their pins on the left edge
+  face west into the lanes.
+- fcu_link_select is 100.656 x 90.72 um, 9,131.5 um2 (core 98.496 x 88.56 um,
+  just above two stacked RAMs and their halos). The RAMs stand two high along
+  the west edge, mirrored so their pins face east, and two high along the
+  east edge, unflipped. Each bank's lane sits beside its RAM's pins, and the
+  lookup select and weighted pick run up the centre. All signal pins are on
+  the south edge.
 - fcu_top is 301.104 x 241.38 um. The tiles stand in a row along the north
   edge, u_tile0 at the west, with channels of 7.776, 8.208 and 7.776 um. u_link_select stands at south
   centre, 8.1 um below the tiles. No channel between partitions is wider
