@@ -11,11 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on each M4 rail, and the RAMs dropped 0.58% against the tile's 0.5% share,
 # so the pitch is halved. On the outline of the die area goal, 0.9 um
 # narrower, the RAMs dropped 0.59% again through 0.12 um straps, so the
-# straps are twice as wide.
+# straps take the next valid width but one, 0.216 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.24 -spacing 0.072 -pitch 2.7 -offset 1.5 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.5 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
