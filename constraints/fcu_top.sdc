@@ -167,17 +167,15 @@ if {$test_clock} {
   # as the port budgets are, it lost 350 ps of the core cycle to the ring
   # tree's arrival before the reset left the top.
   #
-  # rst_n is bounded to one core period into every first stage, so every
-  # instance sees the release in the same core cycle and leaves reset at most
-  # one cycle after the others, the synchronizer's own uncertainty. A tile
-  # sends nothing for 64 cycles after its release, so any order within that
-  # spread is safe. ring_rst_n is bounded to one ring period: every node then
-  # leaves reset within two ring cycles of the top node, which holds
-  # ring_in_ready low for 8.
+  # Both are bounded to one core period into every first stage, so every
+  # instance sees a release in the same core cycle and leaves reset at most
+  # one cycle of its clock after the others, the synchronizer's own
+  # uncertainty. A tile sends nothing for 64 cycles after its core release,
+  # and the top node holds ring_in_ready low for 8 ring cycles after its
+  # ring release, so any order within that spread is safe.
   set_input_delay 0 -clock clk [get_ports rst_n]
   set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
-  set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }
 

@@ -89,17 +89,14 @@ synchronizer releases, so no node is still in reset when the first header
 arrives.
 
 Release bounds. In func each reset is bounded from its top pin to every
-first synchronizer stage, without clock latency, by what the release must
-guarantee:
-
-- ``rst_n`` within one core period (1,000 ps). Every instance then sees the
-  release in the same core cycle and leaves reset at most one cycle after
-  the others, which is the synchronizer's own uncertainty. Any order within
-  that spread is safe, because a tile sends nothing for the 64 cycles of its
-  RAM initialization and the top's readies include the partitions'.
-- ``ring_rst_n`` within one ring period (5,000 ps). Every node then leaves
-  reset within two ring cycles of the top node, which holds
-  ``ring_in_ready`` low for 8.
+first synchronizer stage, without clock latency, to one core period
+(1,000 ps), the longest bound that the limits allow. Every instance then
+sees a release in the same core cycle and leaves reset at most one cycle of
+its clock after the others, which is the synchronizer's own uncertainty. Any
+order within that spread is safe: a tile sends nothing for the 64 cycles of
+its RAM initialization after its core release, the top's readies include
+the partitions', and the top node holds ``ring_in_ready`` low for 8 ring
+cycles after its ring release, which covers every node's release.
 
 In shift the resets reach the first stages as data that the scan flops do
 not sample, so their hold check there is left out. The hold buffers that the

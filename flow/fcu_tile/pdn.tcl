@@ -11,7 +11,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # on each M4 rail, and the RAMs dropped 0.58% against the tile's 0.5% share,
 # so the pitch is halved. On the outline of the die area goal, 0.9 um
 # narrower, the RAMs dropped 0.59% again through 0.12 um straps, so the
-# straps take the next valid width but one, 0.216 um.
+# straps take the next valid width, 0.216 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
