@@ -44,6 +44,9 @@ LEVELS = {
         "side_strip": 8.0,
         "north_strip": 5.4,
         "south_strip": 10.8,
+        # The level stations' buses run east to the packer in the channel
+        # under the tiles, which overflowed at global route at 8 um.
+        "bus_channel": 9.72,
     },
 }
 
@@ -272,12 +275,12 @@ def top_floorplan(sizes, counts, report):
     side = plan["side_strip"]
 
     die_width = snap_up(2 * side + 4 * tile_width + 3 * CHANNEL, GRID_X)
-    die_height = snap_up(plan["south_strip"] + select_height + CHANNEL + tile_height
+    die_height = snap_up(plan["south_strip"] + select_height + plan["bus_channel"] + tile_height
                          + plan["north_strip"], GRID_Y)
     tile_y = snap_down(die_height - plan["north_strip"] - tile_height, ROW)
     tile_xs = [snap(side + t * (tile_width + CHANNEL), GRID_X) for t in range(4)]
     select_x = snap((die_width - select_width) / 2, GRID_X)
-    select_y = snap_down(tile_y - CHANNEL - select_height, ROW)
+    select_y = snap_down(tile_y - plan["bus_channel"] - select_height, ROW)
 
     keepout = plan["keepout"]
     if keepout[2] + 2.0 > select_x or keepout[3] + 2.0 > tile_y:
