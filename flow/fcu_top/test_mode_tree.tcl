@@ -7,9 +7,27 @@
 # tile's pin.
 set block [ord::get_db_block]
 set microns [$block getDbUnitsPerMicron]
+set port_net [[$block findBTerm test_mode] getNet]
 
-# The net that reaches the tiles, behind the port buffer once there is one
-set port_net [[[$block findInst u_tile0] findITerm test_mode] getNet]
+# The loads behind any buffers that placement's repair has put on the net
+proc tree_loads { net } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+    if { $cell ne "" && [get_property $cell is_buffer] && $output ne "NULL" && [$output getNet] ne "NULL" } {
+      lappend ::old_buffers $inst
+      lappend loads {*}[tree_loads [$output getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 
 proc tree_buffer { name master input x y } {
   set block [ord::get_db_block]
@@ -25,16 +43,20 @@ proc tree_buffer { name master input x y } {
 set pin_box [lindex [[lindex [[$block findBTerm test_mode] getBPins] 0] getBoxes] 0]
 set port_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
 set port_y [expr { [$pin_box yMax] + 2 * $microns }]
-set driver [$port_net getFirstOutput]
-if { $driver ne "NULL" } {
-  lassign [[$driver getInst] getLocation] port_x port_y
+set ::old_buffers {}
+set loads [tree_loads $port_net]
+foreach iterm $loads {
+  $iterm disconnect
 }
-set loads [lmap iterm [$port_net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+foreach inst $::old_buffers {
+  set output [[$inst getFirstOutput] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
 set root_net [tree_buffer test_mode_root BUFx8_ASAP7_75t_R $port_net $port_x $port_y]
 
 set tiles {}
 foreach iterm $loads {
-  $iterm disconnect
   if { [string match u_tile* [[$iterm getInst] getName]] } {
     lappend tiles $iterm
   } else {
@@ -65,4 +87,4 @@ foreach iterm $tiles {
     [expr { [[[$iterm getInst] getBBox] yMin] - 2 * $microns }]]
   $iterm connect $net
 }
-puts "test_mode: [llength $loads] loads, [llength $tiles] tile buffers under a trunk"
+puts "test_mode: [llength $loads] loads, [llength $::old_buffers] repair buffers taken out, [llength $tiles] tile buffers under a trunk"
