@@ -88,3 +88,67 @@ Rerouting every net within 3 um of a new buffer, and keeping a site clear
 beside each buffer, did not change the error on the new tile, whose failing
 pin was the same each time. The stage was taken out again; the ECO now swaps
 threshold voltages only and lists the hold misses that it leaves.
+
+Link-selection partition
+------------------------
+
+The link select was built once on the old update lane (run ls_r2, commit
+6f008b8) and once on the new one (run ls_r3, commit c9e37d8), both at 5
+threads. ls_r2's sign-off failed only on hold in shift at FF, -30.4 ps from
+``scan_in[15]`` into the core-available synchronizer of the ring node, since
+the flow timed the ring scan input with its func minimum of -100 ps against
+the shift budget's -170 ps. The flow mode now takes the shift minimum. Its
+drc passed with no V1.S.2 marker.
+
+ls_r3 passed sign-off whole:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcu_link_select: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: synth_cells=9613 die_area_um2=9131.5 core_area_um2=8722.8 cell_area_um2=1846.5
+   wire_length_um=60381 power_mw=29.855 period_ns=1 setup_slack_ns=0.022089 hold_slack_ns=0.005044
+
+=============================== ============ ============
+Figure                          layout_1     ls_r3
+=============================== ============ ============
+Die, um2                        9,255.2      9,131.5
+Standard cell area, um2         1,853.2      1,846.5
+Routed utilization              52.7%        53.4%
+Setup at SS, ps                 +42.4        +22.1
+Hold at FF, ps                  +3.7         +5.0
+Insertion at SS, mean, ps       171.1        171.3
+Spread at SS with SRAM pins, ps 22.0         48.1
+V1.S.2 markers                  3            0
+Cells at synthesis              10,191       9,613
+=============================== ============ ============
+
+The spread with SRAM pins rose because the SRAM clock pins now arrive 36 ps
+after the registers' mean; the registers alone spread over 38.0 ps.
+
+Tile, run tile_r5
+-----------------
+
+tile_r5 (commit 6cd854b, 6 threads) was the first tile on the 8,168.3 um2
+outline. Its tree met the clock slew limit (the clocks check passed apart
+from the pending row) with 46.9 ps of spread at SS, and its sign-off failed
+on three counts:
+
+.. code-block:: text
+
+   fail slew/func/SS: 67 pins over; worst _28548_/C 0.3472 ns (at most 0.32)
+   fail hold/func/FF: -0.022193 ns (at least 0), scan_in[3] to
+        u_registers.gen_priority[3].gen_threshold[3].threshold_value[8]$_DFF_P_/SI; 6 of 8028 endpoints miss
+   fail drop/VDD: 0.58857 % (at most 0.5), 4.12 mV at u_bank3.u_ram (55.969, 53.088)
+
+- The slew misses were on one 113-load enable driven by one SLVT BUFx10,
+  which repair had judged within its 20% margin at global route. The flow
+  now splits nets above 32 loads.
+- The hold misses were six chain heads from ``scan_in``, where the flow
+  stopped at one hold buffer (RSZ-0064). Run 7's contexts left 45 ps on the
+  group, and the chain heads now take -30 ps.
+- On the narrower outline the state RAMs dropped 0.59% through the 0.12 um
+  M5 straps, as at the 5.4 um pitch before. The straps are now 0.216 um.
+
+Its exceptions check also failed, on paths that it could not find, because
+the next tile run had started in the same folder and rewritten the netlist
+under it. That check passed in every earlier run of the same constraints.
