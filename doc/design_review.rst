@@ -186,10 +186,12 @@ Findings
        constraint mode times the handshake paths between the ring nodes and
        their cores in capture, so their hold is not checked.
      - high
-     - Open. A capture-mode hold check (``test_mode`` 1, ``scan_en`` 0) is
-       needed per partition and flat, with an arrival target for the ring
-       tree in test mode. It is planned with the clock tree work.
-     - Not covered yet: no constraint mode times scan capture.
+     - The ring tree is balanced in test mode to the core arrival target,
+       and a capture mode (``test_mode`` 1, ``scan_en`` 0, ``clk`` at
+       10 ns) times every level and the flat design at SS and FF. Open: in
+       flat_8 capture hold misses by up to 62.5 ps at FF on the ring nodes'
+       handshake paths.
+     - tests/flat capture sessions (flat_8); listed as ``capture_hold``.
    * - M1
      - Two cells of one group for different bundles reach the lane back to
        back, after a stall or behind lookups on the bank. The first cell's

@@ -152,3 +152,106 @@ on three counts:
 Its exceptions check also failed, on paths that it could not find, because
 the next tile run had started in the same folder and rewritten the netlist
 under it. That check passed in every earlier run of the same constraints.
+
+Tile, run tile_r6
+-----------------
+
+tile_r6 (commit a57d54e, 5 threads) took the fanout limit, the 0.216 um
+straps and the chain heads' -30 ps. Its sign-off passed every check but the
+two listed in ``signoff/pending`` and the record:
+
+.. code-block:: text
+
+   SIGNOFF FAIL fcu_tile (not signed off): 26 passed; failed: record; open: slack, clocks
+   fail hold/func/FF: -0.00438 ns, scan_in[14] to gen_lane[2].u_lane.difference_value[19]$_DFF_P_/SI; 2 of 8019 endpoints miss
+   fail slew/func/TT: 104.93 ps (at most 60), gen_lane[3].u_lane.entry_depth[4]$_DFF_P_/CLK; 1 of 3804 pins over
+   figures: die_area_um2=8168.3 cell_area_um2=3864.4 setup_slack_ns=0.001312 hold_slack_ns=-0.00438
+
+The drop and the data slews now pass. Its spread at SS rose to 51.8 ps
+(46.9 ps in tile_r5). The record figures were not renewed, since the run is
+not the tile that the top was built on.
+
+Top, run top_layout_8 and flat_8
+--------------------------------
+
+The top was built at 8 threads on tile_r5 and ls_r3, because tile_r6's pins
+moved with its wider straps and its final views were not ready in time. An
+earlier start on tile_r6's placed views read 580 ps at each tile's clock
+pin, since a placed view carries every register's clock pin as the load of
+its ``clk`` pin, and was stopped. At the tree the test-mode measurement put
+the ring groups at 329 to 414 ps and the clk groups at 250 to 445 ps, and
+both were balanced to 444.7 ps with 90 chain buffers; the top's registers
+spread over 24.4 ps. Global route ended with no overflow after 26 extra
+iterations in the channel east of u_tile2, and detailed route with none.
+
+Sign-off of the top (all checks but the functional ones, drc run apart):
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.039609 ns, scan_in[85] to u_broadcast_station.out_data[123]$_DFF_P_/SI; 12 of 2707 endpoints miss
+   fail drop/VSS: 2.5444 % (at most 2.5), 17.8 mV at u_tile0 (40.488, 174.69)
+   fail pending/slew/*: nothing fails under the pending row fcu_top:electrical:slew/*: remove the row
+   fail pending/port_skew/func/SS/clk: nothing fails under the pending row ...: remove the row
+   PASS  gatesim      22 of 22 items passed
+   PASS  lvs          7 of 7 items passed
+
+Setup at SS in func came out at +0.03 ps. The shift hold miss of run 7 at
+the ring reset synchronizer, the ``test_mode`` slew and the port skew of
+``u_broadcast_station.in_ready`` are gone. The goals check reported an
+error only because the functional checks, which give its figures, were left
+out of this run; they passed in CI on the same RTL.
+
+Flat timing (tests/flat) on the same layouts:
+
+=================== =========== =========== =========== ===========
+Figure              func SS     func FF     shift FF    capture FF
+=================== =========== =========== =========== ===========
+Setup, ps           -118.3      +126.2      +784.1      +6018.6
+Hold, ps            -47.9       -39.8       -39.8       -62.5
+Insertion, ps       531.1       341.2
+Skew, ps            136.0       98.1
+Budgets broken      107/1093    101/1087    101/1097
+=================== =========== =========== =========== ===========
+
+Per-instance arrivals at SS (tests/flat/run.py, table.rst):
+
+.. code-block:: text
+
+   Instance        Branch   Insertion          Arrival            Spread   Sinks
+   top                  0.0 438/470/519        438/470/519            80.8   913
+   u_tile0            222.4 173/193/220        395/416/442            46.9  3708
+   u_tile1            248.3 172/192/219        420/441/467            46.9  3708
+   u_tile2            232.8 174/194/221        407/427/454            46.9  3708
+   u_tile3            307.1 177/198/224        484/505/531            46.9  3708
+   u_link_select      307.7 143/150/191        450/458/498            48.0  2239
+
+The branches that the tree had balanced within 10 ps came out of routing up
+to 80 ps apart: u_tile3's branch and the top's own registers arrive late.
+Global route had taken the non-default rule off clock nets in the
+congested channel, and the detours there are the likely cause; it was not
+diagnosed further. The late branch gives the setup miss (the top's
+``scan_in`` pins into u_tile2's chain heads, against u_tile3's timing
+reference of the budgets) and the broken budgets of u_tile3's depth inputs.
+The reset bound into the tiles' first synchronizer stages, which missed by
+294.9 ps in flat_7, no longer appears. Capture timing fails hold inside the
+ring nodes of every instance, on the request and response handshake paths,
+by up to 62.5 ps at FF.
+
+Worst paths of flat_8:
+
+.. code-block:: text
+
+   setup func SS: scan_in[37] to u_tile2/gen_lane[3].u_lane.average_value[13]$_DFF_P_/SI, -118.29 ps
+   hold func SS: scan_in[85] to u_broadcast_station.out_data[123]$_DFF_P_/SI, -47.9 ps
+   hold capture FF: u_link_select/u_ring_node.request$_SDFFE_PN0P_/QN to
+        u_link_select/u_ring_node.u_core_access.u_request_sync.sync_first$_DFF_P_/D, -62.5 ps
+
+Targets (tests/targets, hierarchy of tile_r5, ls_r3 and top_layout_8): hold
+buffers 3.19% of the design's cell area (fcu_link_select alone 8.59%), SLVT
+5.71% of cells, utilization 53.9% (tile) and 53.4% (link select) within the
+band, keep-out and channels (7.776 to 9.72 um) clean, summed drop 3.102% on
+VSS over u_tile0 and 2.617% on VDD.
+
+Not run in this round: ``make signoff`` from a clean checkout, the top's
+functional checks on the new layout (bench, coverage, mutants), and the
+scan flush on the new final netlists.

@@ -35,6 +35,13 @@ top_layout_6       e07d8fd fcu_top          global rte  not read     not read   
 top_layout_6       80aec3b fcu_top          signoff run -98.2 func   -2,559       -64.8     0 (GRT)  0     1,101
 top_layout_7       cfd8dee fcu_top          signoff run +5.6 func    0            -92.5     0 (GRT)  0     1,031
 flat_7             cfd8dee every level      flat timing -294.9 func  -1,224       -40.5     n/a      n/a   n/a
+tile_r2            6f008b8 fcu_tile         global rte  not read     not read     -42.4 flow 0 (GRT)  n/a   n/a
+ls_r2              6f008b8 fcu_link_select  signoff run +26.8 func   0            -30.4     0 (GRT)  0     1,850
+ls_r3              c9e37d8 fcu_link_select  signoff run +22.1 func   0            +5.0      0 (GRT)  0     1,846
+tile_r5            6cd854b fcu_tile         signoff run +7.7 func    0            -22.2     0 (GRT)  0     3,831
+tile_r6            a57d54e fcu_tile         signoff run +1.3 func    0            -4.4      0 (GRT)  0     3,864
+top_layout_8       32c4e87 fcu_top          signoff run +0.0 func    0            -39.6     0 (GRT)  n/a   1,061
+flat_8             32c4e87 every level      flat timing -118.3 func  -564.8       -39.8     n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -47,6 +54,7 @@ Records:
 - First clock trees, routing and sign-off runs of the partitions (partition_route_trial.rst)
 - Clock trees, routing, ECO and sign-off of the partitions (partition_layout.rst)
 - Clock tree, routing and sign-off of the top, flat timing and targets (top_layout.rst)
+- Closure round: outlines, clock structure, budgets and resets (closure.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows, which give the sign-off run's standard-cell area. The DRC
