@@ -13,16 +13,16 @@ These notes give what the chip needs to place, clock, time, power and test
 the block. The design is not signed off, and the open items are listed under
 Known limits.
 
-Each figure below comes from a named run. The partitions' figures come from
-layout_1 (commit 9b3c88e), the top's from top_layout_7 (commit cfd8dee),
-which was built on the partitions of layout_1, and the flat figures from
-flat_7, the flat timing of top_layout_7. The run records *Clock trees,
-routing, ECO and sign-off of the partitions* and *Clock tree, routing and
-sign-off of the top* describe these runs. The partitions are now being laid
-out again with the outlines, port budgets and reset bounds of commit
-6f008b8, and the top after them, so the figures below predate those runs and
-will change with them. Every timing figure rests on the typical-only SRAM
-views, and every drop figure on an assumed RAM power, so both are estimates.
+Each figure below comes from a named run. The latency tables and the
+hierarchy's insertion and skew come from flat_8 (commit 32c4e87), the flat
+timing of top_layout_8, which was built on the tile of tile_r5 and the link
+select of ls_r3; the run record *Closure round* describes them. The other
+figures (branch structure, budgets in context, scan chains, physical data)
+still come from layout_1, top_layout_7 and flat_7 (commits 9b3c88e and
+cfd8dee) and are marked so; they predate the outlines, budgets and clock
+structure of the closure round. Every timing figure rests on the
+typical-only SRAM views, and every drop figure on an assumed RAM power, so
+both are estimates.
 
 Clock latency per instance
 --------------------------
@@ -34,7 +34,7 @@ layout and writes the latency table into ``table.rst`` of its output folder,
 one table for each mode and corner. ``make own-checks`` runs it with the
 output folder ``build/flat``, and ``make signoff`` regenerates the table with
 the rest of the sign-off. The tables below are that script's output from
-flat_7.
+flat_8.
 
 In the table, Branch is the ``clk`` arrival at the partition's ``clk`` pin,
 Insertion is the partition's own built insertion from that pin to its flops
@@ -49,12 +49,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 337/391/409        337/391/409            71.8   913
-   u_tile0            190.2 178/191/227        368/381/417            49.2  3708
-   u_tile1            186.7 179/192/228        366/379/415            49.1  3708
-   u_tile2            182.3 178/191/227        361/373/410            49.2  3708
-   u_tile3            193.7 178/191/227        372/385/421            49.1  3708
-   u_link_select      236.3 141/148/163        377/384/399            22.0  2239
+   top                  0.0 438/470/519        438/470/519            80.8   913
+   u_tile0            222.4 173/193/220        395/416/442            46.9  3708
+   u_tile1            248.3 172/192/219        420/441/467            46.9  3708
+   u_tile2            232.8 174/194/221        407/427/454            46.9  3708
+   u_tile3            307.1 177/198/224        484/505/531            46.9  3708
+   u_link_select      307.7 143/150/191        450/458/498            48.0  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func FF
@@ -63,12 +63,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 209/235/252        209/235/252            43.0   913
-   u_tile0            126.4 106/114/145        233/241/272            38.7  3708
-   u_tile1            123.3 107/115/146        230/238/269            38.7  3708
-   u_tile2            121.5 107/115/145        228/236/267            38.7  3708
-   u_tile3            131.2 106/114/145        238/246/276            38.7  3708
-   u_link_select      136.6 81/86/97           218/223/234            16.0  2239
+   top                  0.0 257/287/331        257/287/331            74.5   913
+   u_tile0            138.8 104/115/127        243/254/266            22.6  3708
+   u_tile1            147.2 103/114/125        250/261/272            22.6  3708
+   u_tile2            143.9 105/116/127        249/260/271            22.6  3708
+   u_tile3            211.8 107/118/129        319/330/341            22.6  3708
+   u_link_select      195.8 83/88/118          279/284/314            34.9  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func TT
@@ -77,22 +77,22 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 256/292/309        256/292/309            53.4   913
-   u_tile0            149.1 133/142/175        282/291/324            42.0  3708
-   u_tile1            145.8 134/143/176        279/289/321            42.0  3708
-   u_tile2            143.2 133/143/175        276/286/318            42.0  3708
-   u_tile3            153.6 133/143/175        286/296/328            42.0  3708
-   u_link_select      172.8 103/109/121        276/282/293            17.6  2239
+   top                  0.0 324/353/399        324/353/399            75.2   913
+   u_tile0            167.7 130/144/161        297/312/329            31.4  3708
+   u_tile1            182.5 128/142/159        310/325/342            31.4  3708
+   u_tile2            174.6 130/145/162        305/319/336            31.4  3708
+   u_tile3            245.4 133/147/164        378/393/410            31.4  3708
+   u_link_select      235.5 105/111/144        341/346/379            38.7  2239
    =============== ======== ================== ================== ======== =====
 
-Over the whole hierarchy (17,984 flop and SRAM clock pins) flat_7 measured:
+Over the whole hierarchy (17,984 flop and SRAM clock pins) flat_8 measured:
 
 ====== ======================= ==================
 Corner Insertion, limit 595 ps Skew, limit 100 ps
 ====== ======================= ==================
-SS     420.9 ps                83.4 ps
-TT     328.4 ps                72.8 ps
-FF     276.4 ps                67.6 ps
+SS     531.1 ps                136.0 ps
+TT     409.6 ps                112.4 ps
+FF     341.2 ps                98.1 ps
 ====== ======================= ==================
 
 The branches have this structure in the final netlist of top_layout_7. All
@@ -449,63 +449,69 @@ Known limits
 
 The open rows of the sign-off pending list, in its words:
 
-- ``capture_hold`` open: no hold check in scan capture (test_mode 1, scan_en
-  0), where the ring and core flops of each instance share clk; the ring
-  tree has no arrival target in test mode yet (design review S4)
-- ``fcu_tile:slack:hold/*/FF`` -2.8 ps at depth_data[59] into
-  u_depth_buffer.spare_data[59]; the ECO's threshold swaps found no slower
-  cell on the path, and a flow hold margin of 10 ps ended global route in
-  congestion; the path needs a hold buffer from an ECO that routes only its
-  own nets
-- ``fcu_tile:clocks:slew/*/TT`` 101.7 ps against 60 ps at 16 registers of
-  the depth buffer behind one clock gate copy under the north pins; a 40 um
-  gate span made small gate groups arrive early and raised the tile's spread
-  to 59.8 ps, so the group needs a leaf buffer of its own
-- ``fcu_link_select:drc:rule/V1.S.2`` 3 markers of the V1 corner-to-corner
-  rule in the 36 of 99 windows that the deck ran on; the router's rules do
-  not carry it, and the ECO that would route those nets again crashed in the
-  detailed router
-- ``fcu_top:slack:hold/shift/*`` -92 ps at SS (-41 ps at FF) from ring_rst_n
-  into the top's ring reset synchronizer in shift, where the ring flops are
-  clocked through u_clock_mux about 90 ps after the mean core arrival; the
-  flow holds the mux's clk side at 0 and never sees this path
-- ``fcu_top:electrical:slew/*`` test_mode reaches 0.527 ns of slew at SS
-  (limit 0.32) at the clock mux gate and one other pin; freeing test_mode in
-  the flow did not get its net buffered, not diagnosed further
-- ``fcu_top:clocks:port_skew/func/SS/clk`` 54.7 ps (limit 50) at
-  u_broadcast_station.in_ready, whose register group arrives at 337 ps
-  against a mean of 392 ps
-- ``fcu_top:levels`` fcu_tile and fcu_link_select do not say PASS yet
-- ``flat_setup`` -294.9 ps at SS in func, 12 endpoints: the reset bound of
-  1,000 ps from ring_rst_n at the top into the tiles' ring reset
-  synchronizers, which the tiles' own hold buffers for the shift budget of
-  -200 ps lengthen
-- ``flat_hold_shift`` -109.3 ps at SS and -40.5 ps at FF, ring_rst_n into
-  the top's ring reset synchronizer in shift (as fcu_top:slack:hold/shift)
-- ``flat_budgets`` 285 of 1,271 partition pin budgets break in func at SS,
-  mostly the tiles' depth inputs, ring outputs and level outputs, which see
-  the top's routes and the spread between branches beyond the derived
-  budgets
-- ``utilization_link_select`` 52.7% of the core after routing against the
-  planned 52%; the outline was sized from synthesis with 10% for tree and
-  repair growth, and hold buffers alone hold 7.3% of the routed cell area
+- ``fcu_tile:slack:hold/*/FF`` -4.4 ps at FF in func and shift from
+  scan_in[14] into gen_lane[2].u_lane.difference_value[19]$_DFF_P_/SI, 2
+  endpoints (run tile_r6; the hierarchy's tile_r5 missed by 22.2 ps at six
+  chain heads); the flow's hold repair stops at one buffer on these chain
+  heads (RSZ-0064), the ECO's threshold swaps find no slower cell, and hold
+  buffers routed in the ECO stopped the router on an untouched pin
+  (DRT-1231)
+- ``fcu_tile:clocks:slew/*/TT`` 104.9 ps against 60 ps at one register,
+  gen_lane[3].u_lane.entry_depth[4] (run tile_r6); the depth buffer's 16
+  registers that missed in layout_1 now meet the limit, and tile_r5 met it
+  everywhere
+- ``fcu_top:slack:hold/*/*`` -39.6 ps at FF in shift (-38.5 ps in func) from
+  scan_in[85] into u_broadcast_station.out_data[123]$_DFF_P_/SI, 12
+  endpoints at FF, all chain heads from the top's scan pins into registers
+  that the leaf balancing delayed; the ring reset synchronizer's shift miss
+  of run 7 is gone
+- ``fcu_top:ir:drop/VSS`` 2.544% against the top's 2.5% share at u_tile0
+  (run top_layout_8), 2.397% in run 7; the narrower die moved the tiles
+  against the VSS bumps, not diagnosed further
+- ``fcu_top:levels`` fcu_tile does not say PASS
+- ``hold_buffers_link_select`` 8.59% of fcu_link_select's cell area in hold
+  buffers (1,554 cells, 158.6 of 1,846.5 um2, run ls_r3) against the 8% that
+  the project's targets script holds each level to; the whole design has
+  3.19%
+- ``static_drop_VSS`` 3.102% summed over u_tile0 (top 2.544% + tile_r5
+  0.557%) against 3%; tile_r6's wider straps pass the tile's own 0.5% share,
+  but the hierarchy was built on tile_r5
+- ``flat_setup`` -118.3 ps at SS in func, 13 endpoints, from the top's
+  scan_in pins into u_tile2's chain heads; u_tile3's routed branch arrives
+  about 80 ps after the other tiles' (flat_8)
+- ``flat_hold`` -47.9 ps at SS and -39.8 ps at FF (52 endpoints) in func,
+  and the same in shift, at scan_in[85] into
+  u_broadcast_station.out_data[123] and other chain heads (flat_8)
+- ``flat_skew`` 136.0 ps at SS and 112.4 ps at TT against 100 ps (98.1 ps at
+  FF); insertion 531.1 ps at SS meets 595 ps. The top's branches were
+  balanced within 10 ps at the tree but u_tile3's routed branch came out 80
+  ps late and the top's own registers spread over 81 ps (flat_8)
+- ``flat_budgets`` 107 of 1,093 partition pin budgets break at SS in func,
+  mostly u_tile3's depth inputs (-67 ps against -40 ps) behind its late
+  branch and a few tile level pins (flat_8)
+- ``capture_hold`` capture (test_mode 1, scan_en 0) at FF misses hold by
+  62.5 ps flat, 217 endpoints from ring to core inside the ring nodes and 47
+  chain heads from the top's scan pins; the partitions alone miss by 33 to
+  65 ps on the same ring-to-core handshake paths (flat_8)
 
 The known weaknesses that the project overview lists under Open items, in
 the same words:
 
 - The hysteresis flag is stored and parity-protected but never leaves the
-  tile, so two tile mutants that change only the flag cannot be caught at
-  the ports. A third inverts the reset value of a lane's entry valid, which
-  the lane overwrites at its first slot after initialization.
+  tile, so two tile mutants that change only the flag cannot be caught at the
+  ports. A third inverts the reset value of a lane's entry valid, which the
+  lane overwrites at its first slot after initialization.
 - At the top, a mutant of the ring core access's pending term in u_tile0
   survives: it differs only when a request rises while an idle tile core is
   not ready, which legal reset lengths exclude. In fcu_link_select a clock
   inversion at one queue entry's clock gate survives, since the entry then
   loads the same data half a cycle early.
-- The update lane's forwarding compares never match in this RTL, which reads
-  only when no write is pending and no merge is in progress. They are kept
-  for the required one-cycle merge (specification, section Link-selection
-  partition).
+- The merge has no newer-slot select. The two write slots always hold the
+  two entries before the merge, whose words differ in bit 0, so at most one
+  slot can match, and an assertion (``double_match``) checks that. A lane
+  mutant that holds a merge whenever both slots are pending survives, since
+  it changes only cases whose outcome the interface leaves free.
+- A core reset during a held merge is reached by no bench run.
 - At this clock ratio the core captures a request's fields within 4 ``clk``
   cycles, before a ring reset can clear them, so the bench cannot reach the
   case of design review M4.
@@ -513,11 +519,14 @@ the same words:
   depth. This follows from the required formula (specification, section
   Congestion tile).
 - Under a lookup stream held on one bank the lane gets one port cycle in
-  about 17, so a cell takes about 64 cycles there. This is within the aging
+  17, so a cell takes 68 cycles there and ``lookup_ready`` is low in 1 cycle
+  of 17 (link-select bench, held one-bank run). This is within the aging
   bound but well below an even share of the port.
-- The benches check lookups that meet a pending update of their word field
-  by field within a window, so a reordering inside the window could pass. A
-  lost update is caught when the window closes.
+- The link-select bench checks lookups that meet updates field by field
+  against the interface's rule. It cannot see when a contended update is
+  written, so it treats every later cell within the 629-cycle bound as
+  contended, and its uncontended checks are exact only after quiet periods.
+  The 629-cycle bound itself is derived and not proven.
 
 Hand-off views
 --------------
