@@ -184,7 +184,7 @@ both were balanced to 444.7 ps with 90 chain buffers; the top's registers
 spread over 24.4 ps. Global route ended with no overflow after 26 extra
 iterations in the channel east of u_tile2, and detailed route with none.
 
-Sign-off of the top (all checks but the functional ones, drc run apart):
+Sign-off of the top (all checks but the functional ones; drc was started in a run of its own and had not finished when this record was written, so the top's drc is not judged for this round):
 
 .. code-block:: text
 
