@@ -6,9 +6,15 @@
 # capture constraints, and those misses are repaired before routing. In func
 # the buffers lie on the crossings, whose 1,000 ps bound they leave intact.
 set ::capture_database $::env(RESULTS_DIR)/4_cts.odb
+proc capture_parasitics {} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+  estimate_parasitics -placement
+}
 source $::env(FLOW_DIR)/capture_session.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
+# Estimated ahead of the constraints, the clock nets took the signal wires'
+# values, which serve for the trees' mean arrival. With the clocks known,
+# they take the clock layers' values for the repair.
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/hold_buffers.tcl
 set_dont_use $::env(DONT_USE_CELLS)

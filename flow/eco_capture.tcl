@@ -7,10 +7,12 @@
 # gives them hold buffers where func setup allows. The port budgets count
 # from one corner's mean arrival, so each corner runs in a session of its own.
 set ::capture_database $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(FLOW_DIR)/capture_session.tcl
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+proc capture_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  }
 }
+source $::env(FLOW_DIR)/capture_session.tcl
 
 # The chain heads from the scan pins are repaired in the flow's own mode.
 set_false_path -hold -from [get_ports {scan_in[*]}]
