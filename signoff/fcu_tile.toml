@@ -81,9 +81,14 @@ modes = ["shift"]
 output_ns = [-0.06, 3.4]
 
 [[timing.port]]
-name = ["rst_n", "ring_rst_n"]
+name = ["rst_n"]
 modes = ["shift"]
 input_ns = [-0.05, 3.4]
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["shift"]
+input_ns = [-0.05, 3.55]
 
 [[timing.port]]
 name = ["scan_in"]
