@@ -30,13 +30,36 @@ puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 # CLOCK_GATE_FANOUT, or spread over more than CLOCK_GATE_SPAN um of half
 # perimeter, is copied, each copy taking a compact group of them. Every gate
 # is sized to the strongest LVT gate and placed at the middle of its group.
+# A group whose middle lies on a macro is split too, since its members lie
+# on two sides of the macro. In clean_3 one gate copy of the tile served
+# four registers beside the state RAMs' pin edge and four below the RAMs;
+# its middle fell on a RAM, legalization put it below, and the router took
+# its leaf round the crowded pin edge through 134 um of wire for 33 um of
+# half perimeter, 140 ps of slew at TT against 60 ps.
+set ::macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend ::macro_boxes [$inst getBBox]
+  }
+}
+proc on_macro { x y } {
+  foreach box $::macro_boxes {
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
 proc split_sinks { sinks } {
   set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
   set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   set span [expr { double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron] }]
-  if { [llength $sinks] <= $::env(CLOCK_GATE_FANOUT) && $span <= $::env(CLOCK_GATE_SPAN) } {
+  set middle_x [expr { [tcl::mathfunc::round [::tcl::mathop::+ {*}$xs]] / [llength $xs] }]
+  set middle_y [expr { [tcl::mathfunc::round [::tcl::mathop::+ {*}$ys]] / [llength $ys] }]
+  if { [llength $sinks] <= $::env(CLOCK_GATE_FANOUT) && $span <= $::env(CLOCK_GATE_SPAN)
+       && ([llength $sinks] == 1 || ![on_macro $middle_x $middle_y]) } {
     return [list $sinks]
   }
   set axis [expr { $width > $height ? 1 : 2 }]
