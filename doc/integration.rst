@@ -223,8 +223,12 @@ Pins                         Dir Clock      Min/max ps Faces          Run 7 ps M
 ``scan_in[15]``, shift       in  test clock -170/3400  top port       20.5     66.0
 ``scan_out[15]``, shift      out test clock -60/3400   top port       44.1     88.0
 ``rst_n``, shift             in  test clock -50/3400   top port       99.5     99.5
-``ring_rst_n``, shift        in  test clock -50/3400   top port       112.8    26.0
+``ring_rst_n``, shift        in  test clock -50/3550   top port       112.8    26.0
 ============================ === ========== ========== ============== ======== =========
+
+The tile's ``ring_rst_n`` in shift ends at 3,550 ps, re-derived from the
+placed top of clean_3 taken on (windows up to 3,473.0 ps at SS); see the
+specification, section Partition port budgets.
 
 fcu_link_select:
 

@@ -559,8 +559,16 @@ Pins                                  Clock      Old min/max  New min/max  Run 7
 ``scan_in[15]``, shift                test clk   -200/3300    -170/3400    50.5     20.5     66.0
 ``scan_out[15]``, shift               test clk   -200/3300    -60/3400     -55.9    44.1     88.0
 ``rst_n``, shift                      test clk   -50/3300     -50/3400     -0.5     99.5     99.5
-``ring_rst_n``, shift                 test clk   -200/3300    -50/3400     93.3     112.8    26.0
+``ring_rst_n``, shift                 test clk   -200/3300    -50/3550     93.3     112.8    26.0
 ===================================== ========== ============ ============ ======== ======== ======
+
+The tile's ``ring_rst_n`` in shift is re-derived from the placed top of
+clean_3 taken on. The top's 3,000 ps port budget and its buffered wire to
+the four tiles gave input windows ending at 3,410.5 to 3,473.0 ps at SS,
+against the ring branches' mean arrival in each tile, over the 3,400 ps of
+run 7's set. It takes 3,550 ps, 77 ps over the latest, and the tile keeps
+over 6 ns of its 10 ns test cycle on the pin. ``rst_n`` keeps 3,400 ps,
+33 ps over its latest window in the same run.
 
 Budgets of fcu_link_select, in the same form:
 

@@ -1,0 +1,120 @@
+Closure round 4: supply vias, capture constraints, gate groups, reset window
+==========================================================================
+
+Four causes were found on the layouts of clean_3 taken on (commit ea3848c,
+in runs/closure_round3.rst), each fixed in the flow, and the whole design
+was then built once from a clean clone (clean_4). The SRAM Liberty is
+typical only, so every timing figure here is an estimate.
+
+Top drc: M4.W.3 at the tiles' supply vias
+-----------------------------------------
+
+The top's drc of clean_3 taken on failed one rule:
+
+.. code-block:: text
+
+   fail rule/M4.W.3: 80 of 'M4 vertical width may not be an even integer
+   multiple of its minimum width' at (201.68, 172.81) in fcu_top, ...
+
+Reading the tile's power grid database (2_4_floorplan_pdn.odb) showed 32 vias
+of the generated kind VIA45_1_2_58_58, all on VDD at x 48.750 to 48.876 um:
+the leftmost M5 strap (48.660 to 48.876 um) covers the RAMs' M4 supply pins,
+which start at 48.654 um, only in part, and pdngen joins them with two cuts
+side by side whose M4 is the pin's 0.096 um high. The RAM grid's own vias
+had the same fault and were fixed in round 3 by name (via4_5_*_96_*). The
+post-grid hook (flow/fcu_tile/pdn_post.tcl) now finds every via whose bottom
+layer is M4 and whose M4 is 0.096 um high, and gives it one cut row and
+0.072 um of M4. On the same database the hook changed both kinds, and the
+boxes of VIA45_1_2_58_58 read M4 -36 to 36 nm after it. The tile's own drc
+draws 36 windows and none fell on these vias, so only the top's drc judges
+them.
+
+Capture: constraints read ahead of the wires
+--------------------------------------------
+
+The capture hold of each partition alone missed after the ECO's capture
+session had given hold buffers to every endpoint that it saw short: tile
+-27.7 ps (26 core-to-ring paths), link select -17.2 ps (34). In capture the
+tile's constraints give the ring pin a source latency equal to the
+difference of the two trees' mean arrival, measured when the SDC is read.
+The ECO's capture session (flow/eco_capture.tcl through
+flow/capture_session.tcl) read the SDC first and the extracted SPEF after.
+On the routed tile of clean_3 taken on, with sign-off's FF SPEF:
+
+.. code-block:: text
+
+   SPEF read after the SDC:   RING_LAG 38.6015   worst slack min  0.03
+   SPEF read before the SDC:  RING_LAG 82.1771   worst slack min -27.73
+
+The second reading is the flat script's -27.7 ps. The session now takes its
+parasitics from the caller ahead of the constraints. The capture repair
+after the tree estimates the placement's wires ahead of the constraints, and
+again once the clocks are known. On the databases of clean_3 taken on, the
+ECO's capture session then listed 393 tile endpoints short, with a worst of
+-40.85 ps before the ECO, and the repair after the tree inserted 27 hold
+buffers.
+
+Flat hold: the ECO's margin
+---------------------------
+
+Flat hold missed by 0.0 ps at FF at u_tile0's scan path into
+gen_lane[3].u_lane.difference_hysteresis[6]. The tile alone read 0.03 ps
+there. The ECO, aimed at 10 ps, had seen 10 ps or more on that path on the
+database before its changes, so routing round the ECO's buffers took about
+10 ps from it. The ECO's extraction uses the platform's rules with the via
+resistances of the technology (V1 to V3 17.2 ohm, V4 and V5 11.8), the same
+values that the flow's wire estimates use, so the reading is not the cause.
+Flat timing reads hold inside a partition 4 to 6 ps worse than the partition
+alone. The tile's ECO now aims at 20 ps. The tile's hold buffers took 2.87%
+of its cell area in clean_2, against the 8% limit.
+
+Shift budgets: ring_rst_n
+-------------------------
+
+Flat timing of clean_3 taken on:
+
+.. code-block:: text
+
+   FAIL   budget: u_tile0/ring_rst_n shift SS: input 289.7..3412.4 ps outside [-50, 3400]
+   FAIL   budget: u_tile3/ring_rst_n shift SS: input 346.4..3473.0 ps outside [-50, 3400]
+   u_tile*         ring_rst_n           inp    shift    3400    269    -73
+   u_tile*         rst_n                inp    shift    3400    185     33
+
+The tile's shift window for ring_rst_n is re-derived from that placed top:
+3,550 ps, 77 ps over the latest context, in the tile's constraints and its
+sign-off configuration (specification, section Partition port budgets). The
+tile keeps over 6 ns of its 10 ns test cycle on the pin.
+
+Tile clock slew: gate groups across a RAM
+-----------------------------------------
+
+The tile's clock slew (140.3 ps at TT, limit 60 ps) sat at the registers of
+one gate copy, gen_lane[2].u_lane.u_compare_gate.u_icg_copy58. Reading its
+leaf net in the routed tile of clean_3 taken on:
+
+.. code-block:: text
+
+   sinks: 4 registers at x 44.1 to 45.1 um, y 52.9 to 63.4 um (left of the RAMs)
+          4 registers at x 49.6 to 59.6 um, y 45.6 to 48.1 um (below the RAMs)
+   gate:  ICGx8DC at (50.166, 48.600)
+   wire:  M2 32.8 um, M3 52.6 um, M4 47.5 um, 132.9 um in all
+
+The group's middle, (49.8, 52.8) um, lies on RAM u_bank3 (x 48.654 to
+63.284, y 49.968 to 55.968), so legalization put the gate below the RAMs,
+and the leaf ran from there 15 um down, 38 um left to x 13.9 um, up and back
+along y 54.7 um to the four registers beside the RAMs' pin edge, where all
+the RAMs' pins crowd M4. The five earlier attempts (runs/closure_round3.rst)
+had treated the leaf's route or its buffering, not the group. The clock gate
+split in the flow's tree stage (flow/cts_pre.tcl) now also splits a group
+whose middle lies on a macro. On the placed tile of clean_3 the tile's gates
+then took 208 copies, against 203.
+
+The tile was taken from the placed database of clean_3 through the tree,
+the capture repair and global route with the new split and the capture
+order (tile_r10, three threads). The largest clock slew at any register,
+read at SS on the global routes' estimated wires, came down from 207.6 ps
+(gen_lane[2].u_lane.compare_average[16], clean_3's tile at the same stage)
+to 55.0 ps (u_registers.gen_priority[1].hysteresis_value[1]). The register
+tree's spread after the tree was 25.8 ps at SS. Setup at global route read
+-9.2 ps before repair, against -13.6 ps in clean_3, and the route's wire
+grew from 265,274 to 267,987 um.
