@@ -18,16 +18,33 @@ source $::env(FLOW_DIR)/capture_session.tcl
 set_false_path -hold -from [get_ports {scan_in[*]}]
 report_worst_slack -min
 
+# Where capture keeps two clocks, as in a partition, only the paths between
+# them are listed. The flow's own mode times every path within one clock
+# and the ECO repairs those itself, after its threshold voltage swaps. The
+# list is made before the swaps, and in clean_4 it named 989 scan inputs of
+# the tile that the swaps then mended: the 1,082 hold buffers that followed
+# left the ECO's detailed route at 1,630 violations. At the top, capture has
+# one clock through both trees, and every short endpoint is listed.
+set clocks [all_clocks]
+if { [llength $clocks] == 2 } {
+  set pairs [list [lindex $clocks 0] [lindex $clocks 1] [lindex $clocks 1] [lindex $clocks 0]]
+} else {
+  set pairs {{} {}}
+}
 set margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
 set listing [open $::env(RESULTS_DIR)/5_4_capture_ends_$::env(CORNERS).txt w]
 set count 0
-foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [[$path_end path] pin]
-  if { [$pin is_top_level_port] } {
-    continue
+foreach {from to} $pairs {
+  set between [expr { $from eq "" ? {} : [list -from $from -to $to] }]
+  foreach path_end [find_timing_paths {*}$between -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [[$path_end path] pin]
+    if { [$pin is_top_level_port] } {
+      continue
+    }
+    puts $listing [format "%s %.2f" [get_full_name $pin] [expr { ($margin - [$path_end slack]) * 1e12 }]]
+    incr count
   }
-  puts $listing [format "%s %.2f" [get_full_name $pin] [expr { ($margin - [$path_end slack]) * 1e12 }]]
-  incr count
 }
 close $listing
 puts "ECO: $count capture endpoints short of hold"
