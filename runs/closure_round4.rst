@@ -118,3 +118,66 @@ to 55.0 ps (u_registers.gen_priority[1].hysteresis_value[1]). The register
 tree's spread after the tree was 25.8 ps at SS. Setup at global route read
 -9.2 ps before repair, against -13.6 ps in clean_3, and the route's wire
 grew from 265,274 to 267,987 um.
+
+Clean run clean_4
+-----------------
+
+One ``make -j2 signoff NUM_CORES=6`` from a clean clone of commit e1d1623,
+with an empty ``build/``, started at 15:26:10 UTC. fcu_link_select was built
+and signed off:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   figures: synth_cells=9700 die_area_um2=9155.1 core_area_um2=8745.7 cell_area_um2=1861.2
+            wire_length_um=61849 power_mw=29.832 setup_slack_ns=0.035611 hold_slack_ns=0.004752
+   SIGNOFF PASS fcu_link_select: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its ECO's capture session listed 34 endpoints (worst -0.68 ps at FF before
+the ECO), which took hold buffers and routed clean.
+
+The tile's gates took 208 copies, and its clock check passed in full for
+the first time:
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 416 s
+
+Its ECO's capture session, aimed at 20 ps, listed 1,078 endpoints, 989 of
+them scan inputs. The ECO made 550 threshold voltage swaps, after which its
+own view had 17 endpoints short, and then gave hold buffers to 1,065 capture
+endpoints as well: 1,082 in all. Detailed routing went from 17,338
+violations to 1,630 in seven rounds and stayed there for the remaining 57,
+and the flow went on with that database:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 290 s
+         fail slew/func/SS: 6 pins over; worst _44766_/B 0.3699 ns (at most 0.32)
+   FAIL  slack        33 of 36 items passed, 290 s
+         fail setup/func/SS: -0.009224 ns (at least 0), depth_data[40] to u_depth_buffer.out_data[40]$_DFF_P_/D
+         fail output_hold/func/FF: -0.001121 ns (at least 0), gen_lane[3].u_lane.difference_hysteresis[15]$_DFF_P_/QN to scan_out[4]
+   SIGNOFF FAIL fcu_tile (not signed off): 26 passed; failed: slack, electrical
+
+The capture list is made before the ECO's swaps, in a session of its own,
+and the flow's own mode, in which the ECO works, times every path within
+one clock. The scan inputs were paths within clk that the swaps then mended,
+and their capture buffers were redundant. The capture session now lists,
+where capture keeps two clocks, only the paths between them; at the top,
+where capture has one clock through both trees, it lists every short
+endpoint as before. On the tile's routed database of clean_4 it lists 2
+endpoints (u_ring_node.header[10] at 12.7 ps short of 20 ps, the core
+available synchronizer's first stage at 4.0 ps). On the link select's
+routed database of clean_4 it lists none: its 34 endpoints were all within
+one clock. The run was stopped after the tile's sign-off, at 17:32:51 UTC.
+
+clean_4 taken on
+----------------
+
+In the same clone, pulled to commit dccfab3, both partitions' ECOs were run
+again from their routed databases of clean_4 (5_3_fillcell.odb and the
+extracted SPEF, which the change does not touch), each followed by the
+flow's finish, GDS, clock report and views, as the layout target runs them.
+Their layout stamps were then renewed and ``make -j2 signoff NUM_CORES=6``
+ran in the clone: both partitions' sign-off, the top from synthesis, its
+sign-off and the project's checks.
