@@ -151,7 +151,7 @@ $(BUILD)/%/place.done: $(BUILD)/%/place.hash
 # session: the partitions' for the top to be built on, the top's for the
 # chip.
 LAYOUT_SCRIPTS = flow/layout.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_buffers.tcl \
-	flow/hold_endpoints.tcl flow/capture_hold.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/eco_extract.tcl flow/capture_session.tcl flow/eco_capture.tcl flow/eco.tcl flow/clock_report.tcl flow/write_view.tcl flow/layout_picture.py \
+	flow/hold_endpoints.tcl flow/capture_hold.tcl flow/grt_pre.tcl flow/grt_post.tcl flow/eco_extract.tcl flow/capture_session.tcl flow/eco_capture.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_retry.tcl flow/clock_report.tcl flow/write_view.tcl flow/layout_picture.py \
 	flow/unique_gds_cells.py
 
 layout = $(subst /$(1)/config.mk,/$(1)/layout.mk,$(orfs))
@@ -184,6 +184,13 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.hash
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_4_eco_capture_$$corner || exit 1; \
 	done
 	$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	for attempt in 2 3 4; do \
+		[ -f $(call results,$*,$(BUILD)/$*)/5_4_eco_blocked.txt ] || break; \
+		$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco_retry.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_retry_$$attempt || exit 1; \
+	done; \
+	if [ -f $(call results,$*,$(BUILD)/$*)/5_4_eco_blocked.txt ]; then \
+		echo "ECO: detailed route still stopped after 4 attempts"; exit 1; fi
 	$(call layout,$*,$(BUILD)/$*) do-5_route.sdc
 	$(call layout,$*,$(BUILD)/$*) do-finish
 	$(call layout,$*,$(BUILD)/$*) do-gds

@@ -11,6 +11,11 @@ foreach corner $::env(CORNERS) {
 report_worst_slack -max
 report_worst_slack -min
 
+# The detailed route, its retry in a session of its own and the finish are
+# shared with flow/eco_retry.tcl.
+source $::env(FLOW_DIR)/eco_route.tcl
+file delete -force $::env(RESULTS_DIR)/5_4_eco_blocked.txt
+
 # NET NAMES
 # A net that bears the name of a cell makes the SPEF ambiguous, and the
 # timer then drops that net's parasitics. Such nets get a suffix.
@@ -251,10 +256,7 @@ puts "ECO: [llength $::slew_plan] slew buffers"
 # An endpoint that the swaps leave short of the hold margin gets an HB1xp67
 # at its pin, as after the tree, where its setup slack at SS covers the
 # cost. The rest of the layout is locked while the buffers are legalized, and
-# only the nets that they split are routed again. The router has then
-# stopped on a pin that no new cell touched (DRT-1231, in the first closure
-# round), so such a pin's net loses its wires as well and the route is run
-# again.
+# only the nets that they split are routed again, by flow/eco_route.tcl.
 set margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
 set shorts {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
@@ -302,15 +304,6 @@ dict for {name lack} $lacks {
   }
 }
 puts "ECO: [dict size $capture_cells] capture endpoints take hold buffers"
-
-proc wires_off { nets } {
-  foreach net $nets {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
 
 if { [llength $end_pins] || [llength $::resized] || [llength $::slew_plan] } {
   remove_fillers
@@ -360,54 +353,9 @@ if { [llength $end_pins] || [llength $::resized] || [llength $::slew_plan] } {
   wires_off [lsort -unique $touched]
   global_route -end_incremental
 
-  set route_args {}
-  foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-    if { [info exists ::env($variable)] && $::env($variable) ne "" } {
-      lappend route_args $option $::env($variable)
-    }
-  }
-  for { set attempt 1 } { $attempt <= 4 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route {*}$route_args -verbose 1 } message]
-    set text [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set blocked {}
-    foreach {match name} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr { $slash - 1 }]]]
-      if { $inst ne "NULL" } {
-        set net [[$inst findITerm [string range $name [expr { $slash + 1 }] end]] getNet]
-        if { $net ne "NULL" } {
-          lappend blocked $net
-        }
-      }
-    }
-    if { ![llength $blocked] || $attempt == 4 } {
-      error "ECO: detailed route failed ($message) on attempt $attempt"
-    }
-    puts "ECO: attempt $attempt stopped on [llength $blocked] pins, their nets are routed again"
-    global_route -start_incremental
-    wires_off [lsort -unique $blocked]
-    global_route -end_incremental
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
   puts "ECO: $added hold buffers"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  eco_route {}
+} else {
+  eco_finish
 }
-
-# HOLD MISSES LEFT
-# A scan enable pin is timed only in the flow's own mode, since sign-off
-# holds scan_en constant in both of its modes.
-set margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
-foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [[$path_end path] pin]
-  if { [get_property $pin lib_pin_name] ne "SE" } {
-    puts [format "ECO: hold %7.2f ps at %s" [expr { [$path_end slack] * 1e12 }] [get_full_name $pin]]
-  }
-}
-
-report_worst_slack -max
-report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
