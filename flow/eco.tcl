@@ -8,6 +8,17 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+# CONSTRAINTS
+# The port budgets count from the register clock pin nearest the tree's mean
+# arrival, which the flow's SDC fixed on global routes. Sign-off picks that
+# pin on the extracted layout. With the pin of global route, the ECO saw
+# output hold at the tile's scan_out[4] at 20 ps or more, which sign-off
+# found 2.8 ps short (tile_r11). The constraints are read again on the
+# extracted wires.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 

@@ -9,6 +9,11 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+# The constraints again on the extracted wires, as in flow/eco.tcl.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/eco_route.tcl
 
 set file [open $::env(RESULTS_DIR)/5_4_eco_blocked.txt]
