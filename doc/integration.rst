@@ -32,6 +32,13 @@ insertion of 517.5 ps and a skew of 96.6 ps at SS over the 17,984 clock
 pins, and 400.5 and 85.9 ps at TT, 338.1 and 82.9 ps at FF. The tables
 below still describe clean_2.
 
+Closure round 4 (runs/closure_round4.rst) changed the tile's clock gate
+groups at the state RAMs, its supply vias, its ECO aim and its shift window
+of ``ring_rst_n``, and the ECO's capture and constraint readings. Its
+partitions (clean_4 taken on, commit dccfab3) have not yet been assembled
+into a laid-out top: the top's global route stopped in the clock balance
+(GRT-0116), so no figure of the top and no flat figure comes from them.
+
 Clock latency per instance
 --------------------------
 
@@ -544,41 +551,59 @@ Known limits
 
 The open rows of the sign-off pending list, in its words:
 
-- ``fcu_tile:clocks:slew/*/TT`` 140.3 ps against 60 ps at TT at six
-  registers of one gate copy, gen_lane[2].u_lane.compare_average[16] the
-  worst (run clean_3; 140.4 ps in clean_2); the router detoured their leaf
-  net to 134 um of wire for 33 um of half perimeter, and leaf nets take no
-  clock layer range in global route. Five attempts failed: gate span 40 um
-  with trims, leaf buffers, a clock layer range for the trunks, routing the
-  leaf net again in the ECO (tile_r9e, 143 ps), and a new gate copy for the
-  slow registers in the ECO (tile_r9s, detailed route did not converge)
 - ``fcu_top:levels`` fcu_tile does not say PASS
-- ``fcu_top:drc`` M4.W.3 at the tiles' VIA45_1_2_58_58 supply vias, whose M4
-  is 0.126 by 0.096 um where the stack from the M2 rails to an M5 strap has
-  no lower via, 80 markers in the windows drawn, the only rule that failed
-  (clean_3 taken on); the tile's own 36 windows miss them, as they missed
-  the RAM supply vias, which no longer show, nor do the merged via cells
+- ``fcu_tile:slack:setup/func/SS`` -0.5 ps at depth_data[40] into
+  u_depth_buffer.out_data[40] (clean_4 taken on); -1.6 ps (tile_r11) and
+  -1.3 ps (tile_r12, 2 endpoints) at depth_valid into the depth buffer's
+  head clock gate enable: input port budgets, which the ECO judged from the
+  reference pin that the flow's SDC fixed on global routes until commit
+  4f1ad6a; with the budgets on the extracted wires its threshold voltage
+  swaps still left the path short
+- ``fcu_tile:slack:output_hold/*/FF`` -0.9 ps (clean_4 taken on) and -2.8 ps
+  (tile_r11) at scan_out[4], -2.8 ps at scan_out[7] (tile_r12, 6 of 84
+  output endpoints): the chain tails' output budgets; with the reference pin
+  of global route the ECO saw 20 ps or more there, with the budgets on the
+  extracted wires (commit 4f1ad6a) it sees the misses, but it gives hold
+  buffers only at register pins
+- ``fcu_tile:slack:hold/*/FF`` -0.3 ps at the scan input of
+  u_registers.gen_priority[0].gen_threshold[5].threshold_value[12] (clean_4
+  taken on), after the ECO's route had rerouted the whole tile; the tile of
+  tile_r11, routed by the ECO's retry in a session of its own, passes hold
+  inside the tile
+- ``tile_router_violations`` the tile's routed layout of clean_4 taken on
+  keeps 57 violations of the detailed router (M1 and M2 spacing, 13 shorts
+  on M2 to M4, end-of-line keep-outs), which lie outside the tile's 36 drc
+  windows and what the routing check reads: its ECO's route stopped once on
+  a pin without access (DRT-1231) and, run again in the same session, routed
+  the whole tile anew from 15,310 violations; with the retry in a session of
+  its own (commit 254a3ed, tile_r11) the same ECO routed clean
+- ``top_global_route`` fcu_top was not laid out on this round's partitions:
+  its global route ended with no overflow after 11 extra rounds, with one
+  track of horizontal overflow in the intermediate reports at y 101 to 108
+  um, x 140 to 200 um (the channel under the tiles), and the clock balance's
+  incremental route after it stopped with GRT-0116 (clean_4 taken on); cause
+  not found
 - ``hold_buffers_link_select`` 8.59% of fcu_link_select's cell area in hold
   buffers (1,565 cells, 159.7 of 1,859.6 um2, run clean_2) against the 8%
   that the project's targets script holds each level to; 728 of them lie on
-  paths into SRAM inputs, 402 on scan paths and 361 on other flop inputs,
-  and the capture repair on the routed layout adds 66 more (clean_3, not yet
-  counted by the script); the whole design has 3.71%
+  paths into SRAM inputs, 402 on scan paths and 361 on other flop inputs;
+  the whole design has 3.71%; the script was not run on this round's
+  layouts, whose ECO adds no capture buffers to the link select
 - ``flat_hold`` -0.0 ps at FF in func, shift and capture, 1 endpoint,
-  u_tile0/gen_lane[3].u_lane.difference_hysteresis[6] on its scan input, the
-  same path at 0.0 to 0.6 ps in the other tiles (clean_3 taken on); the tile
-  alone reads 0.03 ps there, and the ECO's view had it at 10 ps or more
-- ``flat_budgets`` 4 of 1000 partition pin budgets break at SS in shift,
-  u_tile0 to u_tile3/ring_rst_n, whose input windows end at 3,410.5 to
-  3,473.0 ps against 3,400 ps; every func budget holds (clean_3 taken on;
-  one tile in clean_2)
-- ``capture_hold`` capture (test_mode 1, scan_en 0) misses hold by 0.0 ps at
-  FF flat, 1 endpoint (the tile scan path of flat_hold); alone, fcu_tile
-  misses by 27.7 ps (26 core-to-ring response paths) and fcu_link_select by
-  17.2 ps (34), after the ECO's capture session on the routed databases had
-  given hold buffers to every endpoint that it saw short (365 in the tile,
-  66 in the link select); the session and this script read those paths
-  differently, not diagnosed (clean_3 taken on)
+  u_tile0/gen_lane[3].u_lane.difference_hysteresis[6] on its scan input
+  (clean_3 taken on), where the ECO had seen 10 ps or more; the tile's ECO
+  now aims at 20 ps; flat timing was not run on this round's layouts
+- ``flat_budgets`` 4 of 1000 partition pin budgets broke at SS in shift,
+  u_tile0 to u_tile3/ring_rst_n, input windows ending at 3,410.5 to 3,473.0
+  ps against 3,400 ps (clean_3 taken on); the tile's window is now 3,550 ps,
+  re-derived from that placed top; flat timing was not run on this round's
+  layouts
+- ``capture_hold`` capture hold missed by 0.0 ps at FF flat at the tile scan
+  path of flat_hold, and alone by 27.7 ps in fcu_tile and 17.2 ps in
+  fcu_link_select (clean_3 taken on): the ECO's capture session had read the
+  constraints ahead of the wires, which set the ring pin's latency at 38.6
+  ps for the 82.2 ps of the extracted tile; fixed in commit f5ca031, not
+  measured again since flat timing was not run on this round's layouts
 
 The known weaknesses that the project overview lists under Open items, in
 the same words:

@@ -181,3 +181,148 @@ flow's finish, GDS, clock report and views, as the layout target runs them.
 Their layout stamps were then renewed and ``make -j2 signoff NUM_CORES=6``
 ran in the clone: both partitions' sign-off, the top from synthesis, its
 sign-off and the project's checks.
+
+The link select's ECO now made no capture buffers (41 threshold voltage
+swaps, no hold buffer) and routed without change:
+
+.. code-block:: text
+
+   figures: synth_cells=9700 die_area_um2=9155.1 core_area_um2=8745.7 cell_area_um2=1859.2
+            wire_length_um=61424 power_mw=29.829 setup_slack_ns=0.034758 hold_slack_ns=0.005046
+   SIGNOFF PASS fcu_link_select: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The tile's ECO made 550 threshold voltage swaps and 19 hold buffers (17 of
+its own mode, 2 capture) and one slew buffer. Its first detailed route
+stopped at half way:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_registers.gen_priority\[1\].gen_threshold\[0\].threshold_value\[19\]$_DFF_P_/SE does not have access point
+   ECO: attempt 1 stopped on 1 pins, their nets are routed again
+
+The same pin stopped the ECO of clean_4 too. No new cell stands within 3 um
+of that register; a register in the row below it,
+gen_priority[1].gen_threshold[0].threshold_value[17], is one of the
+threshold voltage swaps (SDFHx1 L to R). Whether that swap takes the pin's
+access away was not checked. The ECO then destroyed that net's
+wires and ran detailed routing again in the same session, as it has done
+since the first closure round. That second route started from 15,310
+violations, about as many as the tile's first full detailed route (15,234
+in 5_2_route), and went 3,056, 2,870, 168, 61, 58, then stayed at 57 for
+the remaining rounds (M1 and M2 spacing, 13 shorts on M2 to M4, end-of-line
+keep-outs). The router in a session that has stopped once thus routes the
+whole tile again, where in clean_3, with no stop, the ECO's route took
+1,002 violations to none in six rounds. The flow went on with that
+database:
+
+.. code-block:: text
+
+   FAIL  slack        31 of 36 items passed, 92 s
+         fail setup/func/SS: -0.000486 ns (at least 0), depth_data[40] to u_depth_buffer.out_data[40]$_DFF_P_/D
+         fail output_hold/func/FF: -0.000895 ns (at least 0), gen_lane[3].u_lane.difference_hysteresis[15]$_DFF_P_/QN to scan_out[4]; 3 of 84 endpoints miss
+         fail hold/func/FF: -0.000338 ns (at least 0), ...threshold_value[10]$_DFF_P_/QN to ...threshold_value[12]$_DFF_P_/SI; 1 of 8024 endpoints miss
+   PASS  clocks       16 of 16 items passed, 200 s
+   PASS  drc          3 of 3 items passed, 525 s
+   figures: synth_cells=25980 die_area_um2=8168.3 core_area_um2=7759.8 cell_area_um2=3881.6 wire_length_um=2.1359e+05
+            power_mw=20.343 setup_slack_ns=-0.000486 hold_slack_ns=-0.000895
+   SIGNOFF FAIL fcu_tile (not signed off): 27 passed; failed: slack
+
+The shift mode gives the same two hold misses. The 57 router violations lie
+outside the 36 windows of the tile's drc and outside what the routing check
+reads, so sign-off passes both; they are listed as open. The next step is a
+retry in a fresh session: the ECO writes its database before detailed
+routing, and on a stop a new session reads it, destroys the stopped nets'
+wires and routes, so that the router starts from the ECO's routes rather
+than its own abandoned state.
+
+After both partitions' sign-off, the top was synthesized and placed on
+their views, and its tree built. Its global route (5_1_grt) routed every
+net after 11 extra congestion rounds and ended with no overflow; the
+intermediate congestion reports name gcells with one track of horizontal
+overflow at y 101 to 108 um and x 140 to 200 um, the channel under the tiles
+where the level stations, the ring data and the scan ports run. The clock
+balance then measured every branch on the global routes (target 544.8 ps;
+the ring branches at 576.6 to 591.9 ps, two stages late) and took stages off
+the late chains. The incremental route that followed stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   make: *** [Makefile:174: build/fcu_top/layout.done] Error 2
+
+at 19:02:25 UTC. In clean_3 taken on the same steps had passed, with the
+ring branches at 489 to 565 ps. The top was not laid out on this round's
+partitions, and neither its sign-off nor flat timing, the targets script,
+the scan flush and the four-state check were run. The cause of the
+overflow in the incremental route is not found.
+
+Tile ECO retry in a session of its own (tile_r11)
+-------------------------------------------------
+
+From the tile's routed database of clean_4 (5_3_fillcell.odb and its SPEF,
+unchanged by the ECO's changes), the ECO of commit 254a3ed ran with six
+threads. Its first route stopped on the same pin. The ECO had written its
+database before routing; a new session read it, destroyed the wires of the
+stopped net, routed it globally and ran the detailed route:
+
+.. code-block:: text
+
+   ECO: detailed route stopped on 1 pins; a new session routes again without their nets' wires
+   ECO: 1 stopped nets routed again
+   Number of violations: 147, 53, 52, 3, 3, 0
+
+The flow's finish, GDS, views and sign-off followed:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 129 s
+         fail setup/func/SS: -0.001601 ns (at least 0), depth_valid to u_depth_buffer.u_head_gate.u_icg/ENA; 2 of 8065 endpoints miss
+         fail output_hold/func/FF: -0.002849 ns (at least 0), gen_lane[3].u_lane.difference_hysteresis[15]$_DFF_P_/QN to scan_out[4]; 5 of 84 endpoints miss
+   figures: synth_cells=25980 die_area_um2=8168.3 core_area_um2=7759.8 cell_area_um2=3881.6 wire_length_um=2.1352e+05
+            power_mw=20.345 setup_slack_ns=-0.001601 hold_slack_ns=-0.002849
+   SIGNOFF FAIL fcu_tile (not signed off): 27 passed; failed: slack
+
+The hold inside the tile now passes. Both misses are port budgets. The
+ECO's final list of hold misses had not named scan_out[4], so it saw 20 ps
+or more there. The ECO read the constraints as the flow wrote them at
+global route (5_1_grt.sdc), where each budget counts from the register
+clock pin that lay nearest the tree's mean arrival on the global routes
+(gen_lane[0].u_lane.difference_level[0] for clk); sign-off picks that pin
+on the extracted layout. The ECO now reads the constraints again after the
+extracted SPEF (commit 4f1ad6a). On the same database the ECO's first
+reading then went from +7.98 to +3.80 ps of setup and from -11.62 to
+-14.56 ps of hold.
+
+ECO on the extracted budgets (tile_r12)
+---------------------------------------
+
+The same start, with the ECO of commit 4f1ad6a: 553 threshold voltage
+swaps, 22 endpoints short after them, 24 hold buffers and one slew buffer.
+Its first route stopped on the same pin, and the new session routed clean
+(170, 52, 52, ..., 3, 3, 0 violations). Its final list of hold misses now
+named the ports:
+
+.. code-block:: text
+
+   ECO: hold   -2.51 ps at scan_out[7]
+   ECO: hold   -2.39 ps at scan_out[8]
+   ECO: hold   -0.76 ps at scan_out[0]
+   ECO: hold   -0.66 ps at scan_out[3]
+   ECO: hold   -0.21 ps at scan_out[4]
+
+and sign-off read nearly the same:
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed, 153 s
+         fail setup/func/SS: -0.0013 ns (at least 0), depth_valid to u_depth_buffer.u_head_gate.u_icg/ENA; 2 of 8065 endpoints miss
+         fail output_hold/func/FF: -0.00279 ns (at least 0), gen_lane[3].u_lane.difference_base[7]$_DFF_P_/QN to scan_out[7]; 6 of 84 endpoints miss
+   figures: synth_cells=25980 die_area_um2=8168.3 core_area_um2=7759.8 cell_area_um2=3881.9 wire_length_um=2.1352e+05
+            power_mw=20.342 setup_slack_ns=-0.0013 hold_slack_ns=-0.00279
+   SIGNOFF FAIL fcu_tile (not signed off): 27 passed; failed: slack
+
+The ECO now sees the port misses that sign-off sees, but it gives hold
+buffers only at register pins, and its threshold voltage swaps left the
+setup path from depth_valid to the head clock gate's enable 1.3 ps short.
+Next: a hold buffer between a chain tail and its scan_out port where the
+port's setup allows, and a swap or buffer on the depth_valid path.

@@ -67,6 +67,14 @@ top_r13y           0f9552f fcu_top          signoff run +5.8 func    0          
 top_r13z           ea3848c fcu_top          signoff run +5.8 func    0            -2.4      n/a      n/a   n/a
 clean_3 taken on   ea3848c fcu_top          signoff run +25.5 func   0            +14.8     0 (GRT)  80    961
 clean_3 flat       ea3848c every level      flat timing +18.9 func   0            -0.0      n/a      n/a   n/a
+tile_r10           bd229d4 fcu_tile         global rte  -9.2 flow    not read     not read  0 (GRT)  n/a   n/a
+clean_4            e1d1623 fcu_link_select  signoff run +35.6 func   0            +4.8      n/a      0     1,861
+clean_4            e1d1623 fcu_tile         signoff run -9.2 func    -9.2         -1.1      n/a      0     3,951
+clean_4 taken on   dccfab3 fcu_link_select  signoff run +34.8 func   0            +5.0      n/a      0     1,859
+clean_4 taken on   dccfab3 fcu_tile         signoff run -0.5 func    -0.5         -0.9      n/a      0     3,882
+clean_4 taken on   dccfab3 fcu_top          global rte  not read     not read     not read  GRT-0116 n/a   n/a
+tile_r11           254a3ed fcu_tile         signoff run -1.6 func    -2.8         -2.8      n/a      0     3,882
+tile_r12           4f1ad6a fcu_tile         signoff run -1.3 func    -2.4         -2.8      n/a      0     3,882
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -83,6 +91,7 @@ Records:
 - Closure round 2: routed clock branches, chain heads and capture (closure_round2.rst)
 - Release 1.0: one clean make signoff (release.rst)
 - Closure round 3: GDS merge, ring root, routed ECO (closure_round3.rst)
+- Closure round 4: supply vias, capture constraints, gate groups, reset window (closure_round4.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the

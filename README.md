@@ -14,53 +14,59 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 **Status: not signed off.** Release 1.0 was built from commit 20f9d23 by one
 `make signoff` from a clean clone with an empty `build/` (run clean_2,
 2026-12-26, 2 h 44 min; runs/release.rst), and no level said SIGNOFF PASS
-there. Main has since fixed the causes found for the top's lvs, macros,
-setup, slew and insertion risk and for most of its drc markers
-(runs/closure_round3.rst): each
-partition's via cells take its own name in its GDS, the tile's RAM supply
-vias have a legal M4 width, the tiles' ring branches hang on a trunk above
-the link select, and the ECO on the routed database takes the worst path at
-each endpoint, shrinks hold buffers on setup misses, buffers slow ports and
-repairs capture hold.
+there. The closure rounds since have fixed the causes found at every level
+(runs/closure_round3.rst, runs/closure_round4.rst). The fourth round
+found and fixed, each at its cause: the tile's clock slew (one gate group
+straddled the state RAMs, whose leaf the router took round their pin edge),
+the top's last drc rule (the tiles' supply vias at the leftmost strap), the
+capture constraints read ahead of the wires, the placed top's shift window
+of `ring_rst_n`, and three faults of the ECO on the routed database.
 
-A clean `make signoff` of commit 70f9f00 (run clean_3, 2026-12-26) signed
-off fcu_link_select (SIGNOFF PASS, 28 checks) and then stopped at the
-tile's final report, on a slew buffer that the ECO had left unlegalized.
-With that fixed (commit 0f9552f), clean_3's tile was taken on from its
-routed database in the same clone: it passes 27 checks and misses only the
-clock slew limit at six registers behind one detoured leaf net (140.3 ps at
-TT against 60 ps), after five different attempts. The top was then laid
-out in the same clone on those final views, with the ECO of commit ea3848c,
-and passes 21 of sign-off's checks, among them slack, clocks, electrical,
-macros, routing, lvs and ir. Its record failed on setup slack (+25.5 ps
-against the +5.5 ps recorded from top_r13) and was recorded again from that
-database, and its levels check stays open while the tile's does. Its drc,
-run apart, found M4.W.3 markers at another via of the tile's supply grid,
-one with 0.096 um of M4, which the tile's own windows had not reached (80
-markers, the only rule that failed). Its bench, coverage, mutants and gatesim checks were not run on it; they
-passed in clean_2 on the same RTL. Flat timing on these layouts
-(tests/flat) passes setup and the clock targets (insertion 517.5 ps and skew
-96.6 ps at SS) and misses hold by less than 0.1 ps at FF at one tile scan
-path, four shift budgets of ``ring_rst_n``, and capture hold in the tile and
-the link select alone. The physical targets script, the scan flush and the
-four-state check were not run on them. Every timing
-figure is an estimate, since the SRAM views are typical only, and every
-drop figure rests on the assumed RAM power.
+Run clean_4 (`make -j2 signoff NUM_CORES=6` from a clean clone of commit
+e1d1623, 2026-12-26 from 15:26 UTC) signed off fcu_link_select (SIGNOFF
+PASS, 28 checks), and the tile passed its clock check in full for the first
+time (16 of 16 items). The tile's ECO then gave 1,065 redundant capture buffers to paths that its own swaps had
+mended, and its route stalled, so the run was stopped after the tile's
+sign-off. Taken on in the same clone at commit dccfab3, with both
+partitions' ECOs run again: fcu_link_select SIGNOFF PASS again (28); the
+tile passes 27 checks, its clocks among them (largest clock slew 45.7 ps at
+TT against 60 ps), and misses slack by less than 1 ps (setup -0.5 ps,
+hold -0.3 ps, output hold -0.9 ps), after its ECO's route, stopped once
+and run again in the same session, had rerouted the whole tile and kept 57
+router violations; and the top's global route stopped in the clock
+balance's incremental route (GRT-0116, congestion), so the top, flat timing
+and the project's own checks were not run on this round's layouts.
+
+The tile was carried further from its routed database of clean_4 on main's
+later ECO: with the route run again in a session of its own (commit
+254a3ed, run tile_r11) its ECO routed clean and the tile passed 27 checks,
+missing setup by 1.6 ps and output hold by 2.8 ps at ports.
+With the constraints read again on the extracted wires (commit 4f1ad6a,
+run tile_r12) the ECO saw those port misses too (scan_out[7] at -2.5 ps)
+but has no repair for a port: the tile routed clean and passed 27 checks,
+missing setup by 1.3 ps at depth_valid and output hold by 2.8 ps at six
+scan outputs. The tile and link-select pictures in doc/images come from
+tile_r12 and clean_4 taken on, the top's from clean_3 taken on.
+
+The top's figures and flat timing below still come from clean_3 taken on
+(commit ea3848c), on that round's partitions. Every timing figure is an
+estimate, since the SRAM views are typical only, and every drop figure
+rests on the assumed RAM power.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | fcu_link_select passes (setup +29.0 ps, hold +3.8 ps). fcu_tile passes (setup +4.1 ps, hold +0.03 ps). fcu_top passes (setup +25.5 ps, hold +14.8 ps). Flat: setup +18.9 ps at SS; hold -0.0 ps at FF at one tile scan path, in func, shift and capture; capture hold alone -27.7 ps in fcu_tile and -17.2 ps in fcu_link_select | clean_3 (tile and top taken on) |
+| Setup and hold, every mode, SS and FF | no violation | fcu_link_select passes (setup +34.8 ps, hold +5.0 ps; clean_4 taken on). fcu_tile misses: setup -0.5 ps, hold -0.3 ps, output hold -0.9 ps (clean_4 taken on); setup -1.3 ps at depth_valid and output hold -2.8 ps at scan_out[7] (tile_r12, routed clean). fcu_top passes on clean_3's partitions (setup +25.5 ps, hold +14.8 ps; clean_3 taken on), not run on this round's. Flat (clean_3 taken on): setup +18.9 ps at SS; hold -0.0 ps at FF at one tile scan path; capture hold alone -27.7 ps in fcu_tile and -17.2 ps in fcu_link_select, whose cause is fixed since and not measured again | as named |
 | Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 517.5 ps at SS, 400.5 ps at TT, 338.1 ps at FF | clean_3 flat |
 | Skew across the hierarchy | 100 ps | 96.6 ps at SS, 85.9 ps at TT, 82.9 ps at FF | clean_3 flat |
-| Hold buffers | under 8% of cell area | 3.71% of the design's cell area (fcu_tile 2.87%, fcu_link_select 8.59%, fcu_top 7.91%); clean_3's ECO adds 66 capture hold buffers to the link select and 368 to the tile, not yet counted | clean_2 targets |
+| Hold buffers | under 8% of cell area | 3.71% of the design's cell area (fcu_tile 2.87%, fcu_link_select 8.59%, fcu_top 7.91%; clean_2). The ECOs of clean_4 taken on add 19 hold buffers to the tile and none to the link select; the script was not run on them | clean_2 targets |
 | SLVT cells | at most 25% | 5.71% of cells (fcu_tile 5.32%, fcu_link_select 8.94%, fcu_top 6.64%) | clean_2 targets |
-| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (one cut row at the RAM supply vias), fcu_link_select 0.429% (clean_3); fcu_top 2.305%, summed 2.734% on VSS and 2.490% on VDD, both over u_link_select (clean_2) | clean_3, clean_2 |
+| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% on VDD, fcu_link_select 0.429% on VSS (clean_4 taken on); fcu_top 2.305%, summed 2.734% on VSS and 2.490% on VDD, both over u_link_select (clean_2) | clean_4 taken on, clean_2 |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload |
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload |
-| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +29.0 ps | clean_3 |
+| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +34.8 ps | clean_4 taken on |
 
 ## Levels
 
@@ -71,8 +77,8 @@ and the top come out well below, and the tile above. LANES = 2 would give
 
 | Level | Instances | Macros | Cells at synthesis | Routed |
 |---|---|---|---|---|
-| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.5% of a 62.2 x 124.7 um core (clean_2), 3,897.3 um2 of standard cells (clean_3) |
-| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 53.4% of a 99.4 x 88.0 um core (clean_2), 1,863.5 um2 of standard cells (clean_3) |
+| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.5% of a 62.2 x 124.7 um core (clean_2), 3,881.6 um2 of standard cells (clean_4 taken on) |
+| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 53.4% of a 99.4 x 88.0 um core (clean_2), 1,859.2 um2 of standard cells (clean_4 taken on) |
 | fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um, 6,021 placed cells, 927.8 um2 of standard cells, 108,186 cells over all levels (clean_2) |
 
 ## Building and checking
@@ -124,25 +130,23 @@ pins the benches to 3 threads each and the early syntheses to 2.
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- fcu_tile: clock slew of 140.3 ps at TT against 60 ps at six registers of
-  one gate copy, whose leaf net the router detours (clean_3). Five attempts
-  failed, the last two in the ECO on the routed database: routing the net
-  again took the same way, and a new gate copy for the slow registers kept
-  detailed routing from converging. fcu_top therefore fails its levels check.
-- fcu_top: its levels check, while the tile misses its clock slew, and its
-  drc: M4.W.3 at the tiles' VIA45_1_2_58_58 supply vias, where the stack
-  from the M2 rails to an M5 strap has no lower via and the via's M4 is
-  0.096 um tall.
-- Flat (clean_3): hold at FF misses by less than 0.1 ps at one tile scan
-  path, where the tile alone reads 0.03 ps; four shift budgets of
-  ``ring_rst_n`` into the tiles break by up to 73 ps; capture hold alone
-  misses by 27.7 ps in fcu_tile and 17.2 ps in fcu_link_select on the ring
-  nodes' core-to-ring paths, which the ECO's own capture session had read as
-  repaired. The physical targets, the scan flush and the four-state check
-  were not run on this round's layouts.
-- The link select's hold buffers: of its 1,565 in clean_2, 728 lie on paths
-  into SRAM inputs, 402 on scan paths and 361 on other flop inputs. The
-  capture repair on the routed layout adds 66 more (clean_3).
+- fcu_tile: slack misses of a few picoseconds at ports and one scan path
+  (clean_4 taken on, tile_r11, tile_r12). The tile's routed layout of
+  clean_4 taken on also keeps 57 router violations, which the tile's drc
+  windows and the routing check do not reach; the ECO's retry in a session
+  of its own (tile_r11) routed clean.
+- fcu_top: not laid out on this round's partitions. Its global route
+  stopped in the clock balance's second incremental route with GRT-0116
+  (congestion), after the first full route had ended with no overflow; the
+  cause is not found. Its levels check waits on the tile.
+- Flat timing, the physical targets, the scan flush and the four-state
+  check were not run on this round's layouts. The last flat run (clean_3
+  taken on) missed hold by less than 0.1 ps at one tile scan path, four
+  shift windows of `ring_rst_n` (now re-derived) and capture hold in each
+  partition alone (cause fixed since).
+- The link select's hold buffers: 8.59% of its cell area in clean_2,
+  against the 8% that the targets script holds each level to; of its 1,565,
+  728 lie on paths into SRAM inputs.
 
 Known weaknesses:
 
