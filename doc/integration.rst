@@ -558,7 +558,11 @@ The open rows of the sign-off pending list, in its words:
   head clock gate enable: input port budgets, which the ECO judged from the
   reference pin that the flow's SDC fixed on global routes until commit
   4f1ad6a; with the budgets on the extracted wires its threshold voltage
-  swaps still left the path short
+  swaps still left the path short. In tile_r12 the path ends at the head
+  gate's clock gating check, whose clock arrives at 219.2 ps at SS against
+  291.2 ps at the budget's reference register, so the 540 ps budget leaves
+  that check 72 ps less than it leaves a register; the path carries no hold
+  buffer
 - ``fcu_tile:slack:output_hold/*/FF`` -0.9 ps (clean_4 taken on) and -2.8 ps
   (tile_r11) at scan_out[4], -2.8 ps at scan_out[7] (tile_r12, 6 of 84
   output endpoints): the chain tails' output budgets; with the reference pin

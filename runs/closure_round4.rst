@@ -324,5 +324,12 @@ and sign-off read nearly the same:
 The ECO now sees the port misses that sign-off sees, but it gives hold
 buffers only at register pins, and its threshold voltage swaps left the
 setup path from depth_valid to the head clock gate's enable 1.3 ps short.
-Next: a hold buffer between a chain tail and its scan_out port where the
-port's setup allows, and a swap or buffer on the depth_valid path.
+The setup path from depth_valid (input129, an AO32 and an AND2, two
+buffers) ends at the head gate's clock gating check. That gate's clock
+arrives at 219.2 ps at SS, the budget's reference register's at 291.2 ps,
+so the 540 ps input budget leaves the gate's enable 72 ps less than it
+leaves a register; the path carries no hold buffer. Next: a hold buffer
+between a chain tail and its scan_out port where the port's setup allows
+(insert_buffer takes a port as its load, tried on tile_r12's database), and
+the depth_valid budget derived against the gate's own clock arrival or the
+enable's logic moved ahead of the port.
