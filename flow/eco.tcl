@@ -268,9 +268,12 @@ puts "ECO: [llength $::slew_plan] slew buffers"
 # at its pin, as after the tree, where its setup slack at SS covers the
 # cost. The rest of the layout is locked while the buffers are legalized, and
 # only the nets that they split are routed again, by flow/eco_route.tcl.
+# find_timing_paths takes its slack bound in the SDC's unit (ps), while a
+# path's slack reads in seconds. Given in seconds, the bound was 0 ps, and
+# the ECOs up to tile_r12 buffered only the endpoints below zero.
 set margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
 set shorts {}
-foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
   set pin [[$path_end path] pin]
   if { ![$pin is_top_level_port] && [get_property $pin lib_pin_name] ne "SE" } {
     lappend shorts [get_full_name $pin]
@@ -283,6 +286,36 @@ foreach name [lsort -unique $shorts] {
   }
 }
 puts "ECO: [llength $end_pins] endpoints short of hold after the swaps, [llength [lsort -unique $shorts]] in all"
+
+# OUTPUT PORTS
+# The tile's chain tails missed their scan_out budgets by up to 2.8 ps at FF
+# (tile_r12). A port has no cell to swap, so a port short of the aim gets a
+# hold buffer beside it, sized as at the capture endpoints below, where its
+# setup slack covers the cost.
+set short_ports {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [[$path_end path] pin]
+  set name [get_full_name $pin]
+  if { [$pin is_top_level_port] && (![dict exists $short_ports $name] || [$path_end slack] < [dict get $short_ports $name]) } {
+    dict set short_ports $name [$path_end slack]
+  }
+}
+set end_ports {}
+dict for {name slack} $short_ports {
+  set setup 1.0
+  foreach path_end [find_timing_paths -to [get_ports $name] -path_delay max] {
+    set setup [expr { min($setup, [$path_end slack]) }]
+  }
+  set lack [expr { ($margin - $slack) * 1e12 }]
+  if { $lack > 15 && $setup >= 150e-12 } {
+    dict set end_ports $name HB4xp67_ASAP7_75t_R
+  } elseif { $setup >= 60e-12 } {
+    dict set end_ports $name HB1xp67_ASAP7_75t_R
+  } else {
+    puts "ECO: hold at port $name left, its setup slack is [expr { $setup * 1e12 }] ps"
+  }
+}
+puts "ECO: [dict size $end_ports] output ports short of hold"
 
 # Capture endpoints from flow/eco_capture.tcl. One short by more than an
 # HB1xp67 gives at FF takes an HB4xp67, which costs about 105 ps at SS, so
@@ -316,7 +349,7 @@ dict for {name lack} $lacks {
 }
 puts "ECO: [dict size $capture_cells] capture endpoints take hold buffers"
 
-if { [llength $end_pins] || [llength $::resized] || [llength $::slew_plan] } {
+if { [llength $end_pins] || [dict size $end_ports] || [llength $::resized] || [llength $::slew_plan] } {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -356,6 +389,17 @@ if { [llength $end_pins] || [llength $::resized] || [llength $::slew_plan] } {
       -location [list [expr { $x / $microns }] [expr { $y / $microns }]] \
       -buffer_name eco_hold_$added -net_name eco_hold_${added}_net
     lappend touched [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  }
+  dict for {name cell} $end_ports {
+    set bterm [$block findBTerm $name]
+    lappend touched [$bterm getNet]
+    incr added
+    set box [$bterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $microns }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $microns }]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_ports $name] \
+      -location [list $x $y] -buffer_name eco_hold_$added -net_name eco_hold_${added}_net]
+    lappend touched [[[sta::sta_to_db_inst $buffer] findITerm A] getNet]
   }
   detailed_placement
   foreach inst $locked {

@@ -63,8 +63,7 @@ proc eco_route { stopped } {
 # A scan enable pin is timed only in the flow's own mode, since sign-off
 # holds scan_en constant in both of its modes.
 proc eco_finish { } {
-  set margin [expr { $::env(ECO_HOLD_MARGIN) * 1e-12 }]
-  foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) -group_path_count 1000 -endpoint_path_count 1] {
     set pin [[$path_end path] pin]
     if { [get_property $pin lib_pin_name] ne "SE" } {
       puts [format "ECO: hold %7.2f ps at %s" [expr { [$path_end slack] * 1e12 }] [get_full_name $pin]]

@@ -8,12 +8,14 @@ export CLOCK_LAYERS = M4 M5
 export CLOCK_GATE_FANOUT = 24
 
 # ECO
-# The tile's hold read 2.0 ps at sign-off after an ECO aimed at 5 ps
-# (tile_r9), and flat timing reads hold inside a partition 4 to 6 ps worse
-# again, where the scan path into a lane missed by 1.1 ps (clean_2). At a
-# 10 ps aim the ECO passed the scan path into
-# gen_lane[3].difference_hysteresis[6] at 10 ps or more, the routing around
-# its buffers left it 0.03 ps at sign-off and flat timing 0.0 ps short
-# (clean_3 taken on). The aim covers that 10 ps of routing drift and the
-# flat reading's 6 ps: 20 ps.
-export ECO_HOLD_MARGIN = 20
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the
+# partition alone (clean_2, clean_3 taken on). Up to tile_r12 the ECO's
+# buffer step had taken its bound as 0 ps, through a unit slip, and sign-off
+# then read the tile's hold within 3 ps of the ECO's view on either side
+# (scan_out[7] at -2.8 ps in tile_r12). The aim of 10 ps covers both.
+export ECO_HOLD_MARGIN = 10
+
+# The ECO read the depth_valid path into the head gate's enable at +3.8 ps
+# and sign-off at -1.3 ps (tile_r12), so its routing and extraction drift by
+# about 5 ps against its 5 ps aim. The tile's setup aim is 15 ps.
+export ECO_SETUP_MARGIN = 15

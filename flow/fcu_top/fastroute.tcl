@@ -9,3 +9,20 @@ source $::env(FLOW_DIR)/grt_pre.tcl
 # again here, ahead of global routing.
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
+
+# STATION CLOCK SPACING
+# The level stations and the broadcast station sit in the channel under the
+# tiles, where the first route fills every horizontal track. Their clock
+# subtrees took double spacing there, and the route fitted only after it
+# dropped that rule on one of them (GRT-0273). An incremental route keeps the
+# rule, so the clock balance's reroute stopped with GRT-0116 (clean_4 taken
+# on). The subtree nets below each branch are a few microns long and route
+# with the default rule. Root, trunk and branch nets keep double spacing.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" && [string match *_branch_net_regs [$net getName]] } {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "Station clock nets on the default rule: $relaxed"

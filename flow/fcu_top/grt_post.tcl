@@ -170,6 +170,7 @@ proc rebalance { kind insertion step tolerance { apply 1 } } {
     }
   }
 
+  file delete -force $::env(REPORTS_DIR)/congestion_balance.rpt
   global_route -start_incremental
   set changed 0
   foreach group $groups arrival $arrivals {
@@ -198,7 +199,7 @@ proc rebalance { kind insertion step tolerance { apply 1 } } {
     }
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt
   return $changed
 }
 
@@ -206,6 +207,17 @@ test_mode_clocks 1
 rebalance branch_groups $insertion $step $tolerance
 rebalance leaf_groups $insertion $step $tolerance
 rebalance branch_groups $insertion $step $tolerance
+
+# The channel under the tiles has no track to spare, so a branch that the
+# balance reroutes there can come out one track over. Such a route is left
+# to the detailed router, and the overflow is reported here.
+set overflow 0
+if { [file exists $::env(REPORTS_DIR)/congestion_balance.rpt] } {
+  set file [open $::env(REPORTS_DIR)/congestion_balance.rpt]
+  set overflow [regexp -all {violation type} [read $file]]
+  close $file
+}
+puts "Clock balance: $overflow global route cells over capacity after its last reroute"
 rebalance branch_groups $insertion $step $tolerance 0
 test_mode_clocks 0
 puts "Clock delay stages: [llength [lmap inst [$block getInsts] { expr { [delay_stage $inst] ? 1 : [continue] } }]]"
