@@ -184,6 +184,37 @@ proc shrink_hold_buffers { margin hold_margin } {
 }
 shrink_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
+# HOLD BUFFER SURPLUS
+# The flow repairs hold on estimated wires at both corners. The routed link
+# select kept 1,556 HB4xp67, 8.5% of its cell area, and 1,000 of them sat on
+# paths that still had 40 ps or more of hold at FF (clean_4 taken on). Where
+# ECO_HOLD_SURPLUS_PS is set, every hold buffer steps down to the next
+# smaller one while each path through it keeps that much hold and its output
+# slew stays under the ECO's bar. A buffer on no hold path of this mode, such
+# as one at a capture endpoint, is left as it is.
+if { [info exists ::env(ECO_HOLD_SURPLUS_PS)] } {
+  set keep [expr { $::env(ECO_HOLD_SURPLUS_PS) * 1e-12 }]
+  set steps 0
+  foreach inst [$block getInsts] {
+    if { [smaller_hold_buffer [$inst getMaster]] eq "" || [$inst isFixed] || [through_hold $inst] >= 1.0 } {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    while { [set other [smaller_hold_buffer [set master [$inst getMaster]]]] ne "" } {
+      $inst swapMaster $other
+      if { [through_hold $inst] >= $keep && [get_property $output slew_max] <= $::env(ECO_SLEW_PS) } {
+        lappend ::resized $inst
+        incr steps
+        continue
+      }
+      $inst swapMaster $master
+      break
+    }
+  }
+  set ::resized [lsort -unique $::resized]
+  puts "ECO: $steps hold buffer steps down for surplus hold"
+}
+
 repair_ends max 1 $::env(ECO_SETUP_MARGIN)
 
 # Slew: the driver of every pin above the bar, which the timer lists once

@@ -31,6 +31,12 @@ export HOLD_SLACK_MARGIN = 15
 # (top_r13, -2.6 ps there), so the top's ECO keeps the same margin.
 export ECO_HOLD_MARGIN = 15
 
+# The top's hold buffers stood at 7.91% of its cell area (clean_2), under
+# the 8% target by less than a dozen of the HB1xp67 that its ECO adds. Its
+# ECO steps hold buffers down where each path through them keeps 25 ps of
+# hold, 10 ps over its aim.
+export ECO_HOLD_SURPLUS_PS = 25
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
