@@ -151,12 +151,12 @@ if {$test_clock} {
 # on this group. At -50 ps the flow stopped at one hold buffer on six chain
 # heads and left them 22 ps short at FF.
 # The chain tails drive the top's scan_out ports through the top's own
-# buffers, and the placed top of clean_3 taken on left 116 ps of hold over
-# the old -50 ps in every tile. At -50 ps the tails missed by up to 2.8 ps at
+# buffers, and the placed top of the release run clean_2 left 116 ps of hold
+# over the old -50 ps in every tile. At -50 ps the tails missed by up to 2.8 ps at
 # FF, where a hold buffer does not fit the 770 ps func window. They take
-# -100 ps, which leaves 66 ps of that context.
+# 0 ps, which leaves 66 ps of that context.
 set_input_delay {*}$core -min -30 $core_scan_in
-set_output_delay {*}$core -min -100 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
 set_output_delay {*}$ring -min -60 [get_ports {scan_out[15]}]
 
 # The ring chain's input keeps room for a ring tree that trails the core

@@ -222,11 +222,11 @@ Pins                         Dir Clock      Min/max ps Faces          Run 7 ps M
 ``ring_in_*``, ``node_id``   in  ring_clk   -100/1200  ring hop       134.8    69.6
 ``ring_out_*``               out ring_clk   -100/1200  ring hop       110.0    100.3
 ``scan_in`` core, func       in  clk        -50/650    top port       45.0     45.0
-``scan_out`` core, func      out clk        -50/770    top port       47.0     47.0
+``scan_out`` core, func      out clk        0/770      top port       -3.0     -3.0
 ``scan_in[15]``, func        in  ring_clk   -100/1850  top port       29.8     23.7
 ``scan_out[15]``, func       out ring_clk   -60/1850   top port       85.5     31.2
 ``scan_in`` core, shift      in  test clock -50/3400   top port       60.3     60.3
-``scan_out`` core, shift     out test clock -50/3500   top port       80.7     80.7
+``scan_out`` core, shift     out test clock 0/3500     top port       30.7     30.7
 ``scan_in[15]``, shift       in  test clock -170/3400  top port       20.5     66.0
 ``scan_out[15]``, shift      out test clock -60/3400   top port       44.1     88.0
 ``rst_n``, shift             in  test clock -50/3400   top port       99.5     99.5
@@ -234,8 +234,10 @@ Pins                         Dir Clock      Min/max ps Faces          Run 7 ps M
 ============================ === ========== ========== ============== ======== =========
 
 The tile's ``ring_rst_n`` in shift ends at 3,550 ps, re-derived from the
-placed top of clean_3 taken on (windows up to 3,473.0 ps at SS); see the
-specification, section Partition port budgets.
+placed top of clean_3 taken on (windows up to 3,473.0 ps at SS), and its
+core ``scan_out`` pins start at 0 ps, from the placed top of clean_2, which
+left 116 ps of hold over -50 ps; see the specification, section Partition
+port budgets.
 
 fcu_link_select:
 

@@ -551,11 +551,11 @@ Pins                                  Clock      Old min/max  New min/max  Run 7
 ``ring_in_*``, ``node_id``            ring_clk   -200/500     -100/1200    -484.3   134.8    69.6
 ``ring_out_*``                        ring_clk   -200/500     -100/1200    -590.0   110.0    100.3
 ``scan_in`` (core chains), func       clk        -50/550      -30/650      -55.0    45.0     25.0
-``scan_out`` (core chains), func      clk        -50/550      -50/770      -173.0   47.0     47.0
+``scan_out`` (core chains), func      clk        -50/550      0/770        -173.0   -3.0     -3.0
 ``scan_in[15]``, func                 ring_clk   -200/1800    -100/1850    25.1     29.8     23.7
 ``scan_out[15]``, func                ring_clk   -200/1800    -60/1850     35.5     85.5     31.2
 ``scan_in`` (core chains), shift      test clk   -50/3300     -30/3400     -8.6     60.3     40.3
-``scan_out`` (core chains), shift     test clk   -50/3300     -50/3500     -119.3   80.7     80.7
+``scan_out`` (core chains), shift     test clk   -50/3300     0/3500       -119.3   30.7     30.7
 ``scan_in[15]``, shift                test clk   -200/3300    -170/3400    50.5     20.5     66.0
 ``scan_out[15]``, shift               test clk   -200/3300    -60/3400     -55.9    44.1     88.0
 ``rst_n``, shift                      test clk   -50/3300     -50/3400     -0.5     99.5     99.5
@@ -569,6 +569,16 @@ against the ring branches' mean arrival in each tile, over the 3,400 ps of
 run 7's set. It takes 3,550 ps, 77 ps over the latest, and the tile keeps
 over 6 ns of its 10 ns test cycle on the pin. ``rst_n`` keeps 3,400 ps,
 33 ps over its latest window in the same run.
+
+The tile's core ``scan_out`` pins are re-derived from the placed top of the
+release run clean_2. They drive the top's ``scan_out`` ports through the
+top's own buffers, and flat timing there found 116 ps of hold over the
+-50 ps minimum in func and 119 ps in shift, in every tile. At -50 ps the chain
+tails missed hold by up to 2.8 ps at FF (tile_r12), and a hold buffer there
+does not fit, since the 770 ps func maximum leaves the tails 18 to 43 ps of
+setup. They take 0 ps, which keeps 66 ps of that context. Run 7's older
+contexts would have left -3.0 ps in func, so the flat timing script checks
+the new minimum in every placed context of each run.
 
 Budgets of fcu_link_select, in the same form:
 

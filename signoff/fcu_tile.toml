@@ -98,7 +98,7 @@ input_ns = [-0.03, 0.65]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [-0.1, 0.77]
+output_ns = [0.0, 0.77]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -108,7 +108,7 @@ input_ns = [-0.03, 3.4]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["shift"]
-output_ns = [-0.1, 3.5]
+output_ns = [0.0, 3.5]
 
 # MACROS
 [[macro]]
