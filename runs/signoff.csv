@@ -1,17 +1,17 @@
 name,figure,value
-fcu_link_select,cell_area_um2,1859.65
+fcu_link_select,cell_area_um2,1817.27
 fcu_link_select,core_area_um2,8745.67
 fcu_link_select,die_area_um2,9155.07
 fcu_link_select,excepted_endpoints,338
 fcu_link_select,exceptions,13
-fcu_link_select,hold_slack_ns,0.004781
+fcu_link_select,hold_slack_ns,0.004108
 fcu_link_select,max_delays_ns,1
 fcu_link_select,period_ns,1
-fcu_link_select,power_mw,29.8292
-fcu_link_select,setup_slack_ns,0.029002
+fcu_link_select,power_mw,29.827
+fcu_link_select,setup_slack_ns,0.094177
 fcu_link_select,synth_cells,9700
 fcu_link_select,timed_endpoints,10384
-fcu_link_select,wire_length_um,61498.8
+fcu_link_select,wire_length_um,61359.1
 fcu_tile,cell_area_um2,3875.89
 fcu_tile,core_area_um2,7759.83
 fcu_tile,die_area_um2,8168.3
