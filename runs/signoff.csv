@@ -12,33 +12,33 @@ fcu_link_select,setup_slack_ns,0.094177
 fcu_link_select,synth_cells,9700
 fcu_link_select,timed_endpoints,10384
 fcu_link_select,wire_length_um,61359.1
-fcu_tile,cell_area_um2,3875.89
+fcu_tile,cell_area_um2,3886.24
 fcu_tile,core_area_um2,7759.83
 fcu_tile,die_area_um2,8168.3
 fcu_tile,excepted_endpoints,302
 fcu_tile,exceptions,13
-fcu_tile,hold_slack_ns,0.002031
+fcu_tile,hold_slack_ns,0.009133
 fcu_tile,max_delays_ns,1
 fcu_tile,period_ns,1
-fcu_tile,power_mw,20.3768
-fcu_tile,setup_slack_ns,0.003294
+fcu_tile,power_mw,20.3857
+fcu_tile,setup_slack_ns,0.014742
 fcu_tile,synth_cells,25980
-fcu_tile,timed_endpoints,16286
-fcu_tile,wire_length_um,213647
+fcu_tile,timed_endpoints,16296
+fcu_tile,wire_length_um,212422
 fcu_top,bench_level_write_cycles,5
 fcu_top,bench_lookup_interval_cycles,1
 fcu_top,bench_refresh_cycles,128
 fcu_top,bench_update_interval_cycles,1
-fcu_top,cell_area_um2,961.084
+fcu_top,cell_area_um2,874.042
 fcu_top,core_area_um2,71165.3
 fcu_top,die_area_um2,72328.5
 fcu_top,excepted_endpoints,358
 fcu_top,exceptions,13
-fcu_top,hold_slack_ns,0.014835
+fcu_top,hold_slack_ns,0.014797
 fcu_top,max_delays_ns,1
 fcu_top,period_ns,1
-fcu_top,power_mw,112.84
-fcu_top,setup_slack_ns,0.025518
+fcu_top,power_mw,112.784
+fcu_top,setup_slack_ns,0.036944
 fcu_top,synth_cells,3683
 fcu_top,timed_endpoints,5994
-fcu_top,wire_length_um,153208
+fcu_top,wire_length_um,124831
