@@ -75,6 +75,14 @@ clean_4 taken on   dccfab3 fcu_tile         signoff run -0.5 func    -0.5       
 clean_4 taken on   dccfab3 fcu_top          global rte  not read     not read     not read  GRT-0116 n/a   n/a
 tile_r11           254a3ed fcu_tile         signoff run -1.6 func    -2.8         -2.8      n/a      0     3,882
 tile_r12           4f1ad6a fcu_tile         signoff run -1.3 func    -2.4         -2.8      n/a      0     3,882
+top_g1             14b1e1b fcu_top          global rte  -265.9 flow  not read     not read  0 (GRT)  n/a   n/a
+top_g2             61af36e fcu_top          global rte  +22.9 flow   not read     not read  0 (GRT)  n/a   n/a
+ls_r5              faf7a23 fcu_link_select  signoff run +94.2 func   0            +4.1      n/a      0     1,817
+tile_r13           364b61c fcu_tile         signoff run +15.3 func   0            +9.9      n/a      0     3,888
+clean_5            364b61c fcu_tile         signoff run +14.7 func   0            +9.1      0 (GRT)  0     3,886
+clean_5            364b61c fcu_link_select  signoff run +94.2 func   0            +4.1      0 (GRT)  0     1,817
+clean_5            364b61c fcu_top          signoff run +36.9 func   0            +14.8     0 (GRT)  0     874
+clean_5 flat       364b61c every level      flat timing -2.6 func    -2.6         +3.9      n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -92,6 +100,7 @@ Records:
 - Release 1.0: one clean make signoff (release.rst)
 - Closure round 3: GDS merge, ring root, routed ECO (closure_round3.rst)
 - Closure round 4: supply vias, capture constraints, gate groups, reset window (closure_round4.rst)
+- Closure round 5: the top's channel, the ECO's hold bound, scan outputs, hold buffer surplus (closure_round5.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the

@@ -11,62 +11,57 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 <img src="doc/images/fcu_top_final.png" width="480" alt="fcu_top after routing: four tiles along the north edge with their level stations in the channel below, the link-selection partition at south centre, the keep-out in the south-west">
 
-**Status: not signed off.** Release 1.0 was built from commit 20f9d23 by one
-`make signoff` from a clean clone with an empty `build/` (run clean_2,
-2026-12-26, 2 h 44 min; runs/release.rst), and no level said SIGNOFF PASS
-there. The closure rounds since have fixed the causes found at every level
-(runs/closure_round3.rst, runs/closure_round4.rst). The fourth round
-found and fixed, each at its cause: the tile's clock slew (one gate group
-straddled the state RAMs, whose leaf the router took round their pin edge),
-the top's last drc rule (the tiles' supply vias at the leftmost strap), the
-capture constraints read ahead of the wires, the placed top's shift window
-of `ring_rst_n`, and three faults of the ECO on the routed database.
+**Status: not signed off.** Every level says SIGNOFF PASS on the layouts of
+run clean_5, and two of the project's own flat timing checks still miss.
 
-Run clean_4 (`make -j2 signoff NUM_CORES=6` from a clean clone of commit
-e1d1623, 2026-12-26 from 15:26 UTC) signed off fcu_link_select (SIGNOFF
-PASS, 28 checks), and the tile passed its clock check in full for the first
-time (16 of 16 items). The tile's ECO then gave 1,065 redundant capture buffers to paths that its own swaps had
-mended, and its route stalled, so the run was stopped after the tile's
-sign-off. Taken on in the same clone at commit dccfab3, with both
-partitions' ECOs run again: fcu_link_select SIGNOFF PASS again (28); the
-tile passes 27 checks, its clocks among them (largest clock slew 45.7 ps at
-TT against 60 ps), and misses slack by less than 1 ps (setup -0.5 ps,
-hold -0.3 ps, output hold -0.9 ps), after its ECO's route, stopped once
-and run again in the same session, had rerouted the whole tile and kept 57
-router violations; and the top's global route stopped in the clock
-balance's incremental route (GRT-0116, congestion), so the top, flat timing
-and the project's own checks were not run on this round's layouts.
+Run clean_5 was one `make -j2 signoff NUM_CORES=6` from a clean clone of
+commit 364b61c with an empty `build/`, from 21:38 to 01:09 UTC on
+2026-12-26/27 (runs/closure_round5.rst). It built every level to GDS, ECOs
+included, and signed off fcu_tile (SIGNOFF PASS, 28 checks) for the first
+time. fcu_link_select passed 27 checks and fcu_top 27, and both failed the
+record check alone, since the ECO's new hold buffer step had moved their
+figures from the last record by more than 2% (link select cell area
+1,859.7 to 1,817.3 um2 and setup +29.0 to +94.2 ps; top cell area 961.1 to
+874.0 um2 and wire 153,208 to 124,831 um). The top's levels check failed
+with the link select's verdict. `signoff run --record` on clean_5's
+layouts, in a clone of the same commit, then gave SIGNOFF PASS at all three
+levels (27, 27 and 28 checks), and the figures were committed (6e75aa2,
+c74dd33). The design therefore has no level whose sign-off fails on these
+layouts, but the one clean run did not itself say PASS at every level.
 
-The tile was carried further from its routed database of clean_4 on main's
-later ECO: with the route run again in a session of its own (commit
-254a3ed, run tile_r11) its ECO routed clean and the tile passed 27 checks,
-missing setup by 1.6 ps and output hold by 2.8 ps at ports.
-With the constraints read again on the extracted wires (commit 4f1ad6a,
-run tile_r12) the ECO saw those port misses too (scan_out[7] at -2.5 ps)
-but has no repair for a port: the tile routed clean and passed 27 checks,
-missing setup by 1.3 ps at depth_valid and output hold by 2.8 ps at six
-scan outputs. The tile and link-select pictures in doc/images come from
-tile_r12 and clean_4 taken on, the top's from clean_3 taken on.
+Of the project's own checks in clean_5, the physical targets (hold
+buffers, SLVT share, utilization, keep-out, channels, pin sides and the
+summed drop), the scan flush of every chain (16, 16 and 88 chains at the
+three levels) and the four-state reset
+check passed. Flat timing passed insertion, skew, hold in func and shift,
+flat capture and every partition budget in every placed context, and
+missed twice: setup by 2.6 ps at one tile chain head from `scan_in[26]`,
+and capture hold in fcu_link_select alone by up to 37.2 ps, which the new
+hold buffer step caused. Both causes are known and listed under Open items.
 
-The top's figures and flat timing below still come from clean_3 taken on
-(commit ea3848c), on that round's partitions. Every timing figure is an
-estimate, since the SRAM views are typical only, and every drop figure
-rests on the assumed RAM power.
+This round found and fixed, each at its cause: the top's global route stop
+(the station clock subtrees took double spacing in the full channel under
+the tiles), a unit slip that had set the ECO's hold buffer bound to 0 ps in
+every earlier run, the tile's scan output hold budget (re-derived from the
+placed top), the tile's ECO setup aim, and the link select's hold buffer
+area (8.54% to 6.43%). Every timing figure is an estimate, since the SRAM
+views are typical only, and every drop figure rests on the assumed RAM
+power. The pictures in doc/images are clean_5's layouts.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | fcu_link_select passes (setup +34.8 ps, hold +5.0 ps; clean_4 taken on). fcu_tile misses: setup -0.5 ps, hold -0.3 ps, output hold -0.9 ps (clean_4 taken on); setup -1.3 ps at depth_valid and output hold -2.8 ps at scan_out[7] (tile_r12, routed clean). fcu_top passes on clean_3's partitions (setup +25.5 ps, hold +14.8 ps; clean_3 taken on), not run on this round's. Flat (clean_3 taken on): setup +18.9 ps at SS; hold -0.0 ps at FF at one tile scan path; capture hold alone -27.7 ps in fcu_tile and -17.2 ps in fcu_link_select, whose cause is fixed since and not measured again | as named |
-| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 517.5 ps at SS, 400.5 ps at TT, 338.1 ps at FF | clean_3 flat |
-| Skew across the hierarchy | 100 ps | 96.6 ps at SS, 85.9 ps at TT, 82.9 ps at FF | clean_3 flat |
-| Hold buffers | under 8% of cell area | 3.71% of the design's cell area (fcu_tile 2.87%, fcu_link_select 8.59%, fcu_top 7.91%; clean_2). The ECOs of clean_4 taken on add 19 hold buffers to the tile and none to the link select; the script was not run on them | clean_2 targets |
-| SLVT cells | at most 25% | 5.71% of cells (fcu_tile 5.32%, fcu_link_select 8.94%, fcu_top 6.64%) | clean_2 targets |
-| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% on VDD, fcu_link_select 0.429% on VSS (clean_4 taken on); fcu_top 2.305%, summed 2.734% on VSS and 2.490% on VDD, both over u_link_select (clean_2) | clean_4 taken on, clean_2 |
+| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +14.7 ps, hold +9.1 ps; fcu_link_select +94.2 and +4.1 ps; fcu_top +36.9 and +14.8 ps. Flat: hold +3.9 ps at FF in func and shift, +1.4 ps in capture; setup -2.6 ps at SS in func at one tile chain head. Capture alone: fcu_link_select misses hold by 37.2 ps at FF, fcu_tile and fcu_top pass | clean_5 |
+| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 470.9 ps at SS, 355.1 ps at TT, 290.2 ps at FF | clean_5 flat |
+| Skew across the hierarchy | 100 ps | 92.0 ps at SS, 76.6 ps at TT, 68.4 ps at FF | clean_5 flat |
+| Hold buffers | under 8% of cell area | 3.53% of the design's cell area; fcu_tile 3.02%, fcu_link_select 6.43%, fcu_top 6.65% | clean_5 targets |
+| SLVT cells | at most 25% | 5.70% of cells (fcu_tile 5.31%, fcu_link_select 8.94%, fcu_top 6.70%) | clean_5 targets |
+| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.417% (VDD), fcu_link_select 0.429% (VSS), fcu_top 2.304% (VSS); summed 2.733% on VSS and 2.491% on VDD, both over u_link_select | clean_5 |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload |
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload |
-| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +34.8 ps | clean_4 taken on |
+| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +94.2 ps | clean_5 |
 
 ## Levels
 
@@ -77,9 +72,9 @@ and the top come out well below, and the tile above. LANES = 2 would give
 
 | Level | Instances | Macros | Cells at synthesis | Routed |
 |---|---|---|---|---|
-| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.5% of a 62.2 x 124.7 um core (clean_2), 3,881.6 um2 of standard cells (clean_4 taken on) |
-| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 53.4% of a 99.4 x 88.0 um core (clean_2), 1,859.2 um2 of standard cells (clean_4 taken on) |
-| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um, 6,021 placed cells, 927.8 um2 of standard cells, 108,186 cells over all levels (clean_2) |
+| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.5% of a 62.2 x 124.7 um core (clean_2), 3,886.2 um2 of standard cells (clean_5) |
+| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 53.4% of a 99.4 x 88.0 um core (clean_2), 1,817.3 um2 of standard cells (clean_5) |
+| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um (clean_2), 5,835 cells and 874.0 um2 of standard cells, 126,394 cells over all levels (clean_5) |
 
 ## Building and checking
 
@@ -130,26 +125,24 @@ pins the benches to 3 threads each and the early syntheses to 2.
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- fcu_tile: slack misses of a few picoseconds at ports and one scan path
-  (clean_4 taken on, tile_r11, tile_r12). The tile's routed layout of
-  clean_4 taken on also keeps 57 router violations, which the tile's drc
-  windows and the routing check do not reach; the ECO's retry in a session
-  of its own (tile_r11) routed clean.
-- fcu_top: not laid out on this round's partitions. Its global route
-  stopped in the clock balance's second incremental route with GRT-0116
-  (congestion), after the first full route had ended with no overflow; the
-  cause is not found. Its levels check waits on the tile.
-- Flat timing, the physical targets, the scan flush and the four-state
-  check were not run on this round's layouts. The last flat run (clean_3
-  taken on) missed hold by less than 0.1 ps at one tile scan path, four
-  shift windows of `ring_rst_n` (now re-derived) and capture hold in each
-  partition alone (cause fixed since).
-- The link select's hold buffers: 8.59% of its cell area in clean_2,
-  against the 8% that the targets script holds each level to; of its 1,565,
-  728 lie on paths into SRAM inputs.
+- Flat setup, -2.6 ps at SS in func at u_tile1's chain head from
+  `scan_in[26]` (clean_5). The top drives the tile's `scan_in` pin from a
+  BUFx2 through a long wire, and the tile's HB4xp67 hold buffer at the pin
+  takes 409.4 ps with that slow transition, where the tile alone assumes a
+  BUFx4 driver at its pins.
+- Capture hold of fcu_link_select alone, -37.2 ps at FF (clean_5), at the
+  reset synchronizers' first stages and on the ring node's responses from
+  the core. The ECO's hold buffer surplus step judges hold in the flow's own
+  mode, which times neither a port reset into a first stage nor a path
+  between the two clocks, and it stepped down buffers that capture needs.
+- The record check: one clean `make signoff` whose every level says SIGNOFF
+  PASS with the recorded figures of the same commit has not been run.
 
 Known weaknesses:
 
+- The clock balance's incremental routes at the top may leave cells over
+  capacity in the channel under the tiles. The flow reports the count and
+  leaves them to the detailed router; clean_5 left none.
 - The top's balance on global routes takes one target for both clocks,
   held to 560 ps. A ring branch that the router detours beyond what its
   chain can give back stays late in test mode, which costs capture hold
