@@ -140,9 +140,10 @@ repair_ends min -1 $::env(ECO_HOLD_MARGIN)
 # every path through it keeps ECO_HOLD_MARGIN. A smaller buffer keeps the
 # cell's origin and fits its site, and only its nets are routed again.
 set ::resized {}
-proc through_hold { inst } {
+proc through_hold { inst {corner ""} } {
+  set scenes [expr { $corner eq "" ? {} : [list -scenes $corner] }]
   set worst 1.0
-  foreach path_end [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min] {
+  foreach path_end [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min {*}$scenes] {
     set worst [expr { min($worst, [$path_end slack]) }]
   }
   return $worst
@@ -170,7 +171,7 @@ proc shrink_hold_buffers { margin hold_margin } {
         }
         set slack [end_slack $pin max]
         $inst swapMaster $other
-        if { [end_slack $pin max] > $slack && [through_hold $inst] >= $hold_limit } {
+        if { [end_slack $pin max] > $slack && [through_hold $inst] >= $hold_limit && [capture_kept $inst $hold_limit] } {
           lappend ::resized $inst
           continue
         }
@@ -182,6 +183,53 @@ proc shrink_hold_buffers { margin hold_margin } {
   set ::resized [lsort -unique $::resized]
   puts "ECO: [llength $::resized] hold buffers made smaller"
 }
+# HOLD IN CAPTURE
+# The steps below judge hold in the flow's own mode. flow/eco_capture.tcl
+# lists the capture hold through each hold buffer on the routed database, and
+# the hold that a step takes off a buffer, read in this mode at each corner,
+# is taken off that figure too. A step that leaves capture short of the aim
+# is undone.
+proc capture_list { stem } {
+  set entries {}
+  foreach corner $::env(CORNERS) {
+    set file [open $::env(RESULTS_DIR)/${stem}_$corner.txt]
+    foreach line [split [read $file] "\n"] {
+      set fields [split [string trim $line] " "]
+      if { [llength $fields] == 2 } {
+        lappend entries [list $corner {*}$fields]
+      }
+    }
+    close $file
+  }
+  return $entries
+}
+
+set ::capture_hold {}
+foreach entry [capture_list 5_4_capture_buffers] {
+  lassign $entry corner name slack
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "ECO: hold buffer $name of the capture list not found"
+  }
+  dict set ::capture_hold $name $corner [list [expr { $slack * 1e-12 }] [through_hold $inst $corner]]
+}
+puts "ECO: [dict size $::capture_hold] hold buffers on capture paths"
+
+proc capture_kept { inst limit } {
+  set name [$inst getName]
+  if { ![dict exists $::capture_hold $name] } {
+    return 1
+  }
+  dict for {corner figures} [dict get $::capture_hold $name] {
+    lassign $figures capture before
+    set now [through_hold $inst $corner]
+    if { $before >= 1.0 || $now >= 1.0 || $capture - ($before - $now) < $limit } {
+      return 0
+    }
+  }
+  return 1
+}
+
 shrink_hold_buffers $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
 # HOLD BUFFER SURPLUS
@@ -202,7 +250,7 @@ if { [info exists ::env(ECO_HOLD_SURPLUS_PS)] } {
     set output [get_pins [$inst getName]/Y]
     while { [set other [smaller_hold_buffer [set master [$inst getMaster]]]] ne "" } {
       $inst swapMaster $other
-      if { [through_hold $inst] >= $keep && [get_property $output slew_max] <= $::env(ECO_SLEW_PS) } {
+      if { [through_hold $inst] >= $keep && [capture_kept $inst $keep] && [get_property $output slew_max] <= $::env(ECO_SLEW_PS) } {
         lappend ::resized $inst
         incr steps
         continue
@@ -227,7 +275,11 @@ proc slow_pins { listing } {
   set pins {}
   foreach line $lines {
     if { [regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] } {
+      # A partition's bus pin is found only by its plain name.
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if { $pin eq "" } {
+        set pin [get_pins -quiet $name]
+      }
       if { $pin ne "" } {
         lappend pins $pin
       }
@@ -352,18 +404,11 @@ puts "ECO: [dict size $end_ports] output ports short of hold"
 # HB1xp67 gives at FF takes an HB4xp67, which costs about 105 ps at SS, so
 # func setup must cover that.
 set lacks {}
-foreach corner $::env(CORNERS) {
-  set file [open $::env(RESULTS_DIR)/5_4_capture_ends_$corner.txt]
-  foreach line [split [read $file] "\n"] {
-    set fields [split [string trim $line] " "]
-    if { [llength $fields] == 2 } {
-      lassign $fields name lack
-      if { ![dict exists $lacks $name] || $lack > [dict get $lacks $name] } {
-        dict set lacks $name $lack
-      }
-    }
+foreach entry [capture_list 5_4_capture_ends] {
+  lassign $entry corner name lack
+  if { ![dict exists $lacks $name] || $lack > [dict get $lacks $name] } {
+    dict set lacks $name $lack
   }
-  close $file
 }
 set capture_cells {}
 dict for {name lack} $lacks {

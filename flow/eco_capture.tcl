@@ -48,3 +48,28 @@ foreach {from to} $pairs {
 }
 close $listing
 puts "ECO: $count capture endpoints short of hold"
+
+# HOLD BUFFERS IN CAPTURE
+# The ECO steps hold buffers down on the hold of the flow's own mode, where a
+# port reset into a first stage and a path between the two clocks have no
+# hold check. In clean_5 that took two buffers on the link select's reset
+# inputs from HB4xp67 to HB1xp67, and capture then missed by 37.2 ps at FF.
+# The worst capture hold through every hold buffer is listed here, and the
+# ECO keeps it.
+set listing [open $::env(RESULTS_DIR)/5_4_capture_buffers_$::env(CORNERS).txt w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![regexp {^HB\dxp67_} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set worst 1.0
+  foreach path_end [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min] {
+    set worst [expr { min($worst, [$path_end slack]) }]
+  }
+  if { $worst < 1.0 } {
+    puts $listing [format "%s %.2f" [$inst getName] [expr { $worst * 1e12 }]]
+    incr count
+  }
+}
+close $listing
+puts "ECO: $count hold buffers on capture paths"

@@ -26,3 +26,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Station clock nets on the default rule: $relaxed"
+
+# PARTITION PIN SLEW
+# The partitions' timing views give their pins no slew limit, so nothing
+# repaired the scan input nets that run from the south test pins around
+# u_link_select to u_tile1. One took 207 um of M2 and M3 and reached the tile
+# pin at 481 ps, where the tile's first hold buffer then took 252 ps, and flat
+# setup missed by 2.6 ps (clean_5). The bar below gives every pin the ECO's
+# slew limit, and the repair after global routing buffers those nets.
+set_max_transition $::env(ECO_SLEW_PS) [current_design]
