@@ -83,6 +83,16 @@ clean_5            364b61c fcu_tile         signoff run +14.7 func   0          
 clean_5            364b61c fcu_link_select  signoff run +94.2 func   0            +4.1      0 (GRT)  0     1,817
 clean_5            364b61c fcu_top          signoff run +36.9 func   0            +14.8     0 (GRT)  0     874
 clean_5 flat       364b61c every level      flat timing -2.6 func    -2.6         +3.9      n/a      n/a   n/a
+ls_r6              0e8dfd6 fcu_link_select  signoff run +94.0 func   0            +4.1      n/a      0     1,820
+top_g3             0e8dfd6 fcu_top          global rte  +6.4 flow    not read     not read  0 (GRT)  n/a   n/a
+clean_6            0e8dfd6 fcu_tile         signoff run +14.7 func   0            +9.1      0 (GRT)  0     3,886
+clean_6            0e8dfd6 fcu_link_select  signoff run +94.0 func   0            +4.1      0 (GRT)  0     1,820
+clean_6            0e8dfd6 fcu_top          global rte  not read     not read     not read  GRT-0183 n/a   n/a
+top_g4             2bf72fc fcu_top          global rte  +1.2 flow    not read     not read  0 (GRT)  n/a   n/a
+clean_6            2bf72fc fcu_tile         signoff run +14.7 func   0            +9.1      0 (GRT)  0     3,886
+clean_6            2bf72fc fcu_link_select  signoff run +94.0 func   0            +4.1      0 (GRT)  0     1,820
+clean_6            2bf72fc fcu_top          signoff run +43.5 func   0            +15.0     0 (GRT)  0     904
+clean_6 flat       2bf72fc every level      flat timing +19.7 func   0            +3.8      n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -101,6 +111,7 @@ Records:
 - Closure round 3: GDS merge, ring root, routed ECO (closure_round3.rst)
 - Closure round 4: supply vias, capture constraints, gate groups, reset window (closure_round4.rst)
 - Closure round 5: the top's channel, the ECO's hold bound, scan outputs, hold buffer surplus (closure_round5.rst)
+- Closure round 6: capture hold through the ECO, slew at the partition pins, the link select's clock pin (closure_round6.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the
