@@ -14,14 +14,15 @@ the block. The design is not signed off, and the open items are listed under
 Known limits.
 
 Each figure below comes from a named run. The latency tables, the
-hierarchy's insertion and skew and the flat timing come from the release
-run clean_2 (commit 20f9d23, runs/release.rst), one clean ``make
-signoff``. The other figures (branch structure, budgets in context, scan
-chains, physical data) still come from layout_1, top_layout_7 and flat_7
-(commits 9b3c88e and cfd8dee) and are marked so; they predate the outlines,
-budgets and clock structure of the closure rounds. Every timing figure rests
-on the typical-only SRAM views, and every drop figure on an assumed RAM
-power, so both are estimates.
+hierarchy's insertion and skew, the budget margins in context and the flat
+timing come from run clean_6 (commit 2bf72fc, runs/closure_round6.rst), and
+``make handoff`` built the hand-off views from clean_6's final databases.
+The other figures (branch structure, the budget derivation, scan chains,
+physical data) still come from layout_1, top_layout_7 and flat_7 (commits
+9b3c88e and cfd8dee) and are marked so; they predate the outlines, budgets
+and clock structure of the closure rounds. Every timing figure rests on the
+typical-only SRAM views, and every drop figure on an assumed RAM power, so
+both are estimates.
 
 Since clean_2 the tiles' ring branches hang on a trunk buffer above the
 link select, the top's rebalance target is held to 560 ps, and the ECO on
@@ -29,8 +30,7 @@ each routed database repairs capture hold and slow ports
 (runs/closure_round3.rst). Flat timing of the layouts with those changes
 (clean_3, its tile and top taken on from the same clone) measured an
 insertion of 517.5 ps and a skew of 96.6 ps at SS over the 17,984 clock
-pins, and 400.5 and 85.9 ps at TT, 338.1 and 82.9 ps at FF. The tables
-below still describe clean_2.
+pins, and 400.5 and 85.9 ps at TT, 338.1 and 82.9 ps at FF.
 
 Closure rounds 4 to 6 (runs/closure_round4.rst to runs/closure_round6.rst)
 changed the tile's clock gate groups, supply vias, ECO aims and two port
@@ -44,8 +44,8 @@ measured an insertion of 484.2 ps and a skew of 85.7 ps at SS over the
 17,984 clock pins, 364.6 and 72.1 ps at TT, 298.0 and 65.3 ps at FF. Setup
 passed at SS (+19.7 ps in func) and hold at FF in func, shift and flat
 capture (+3.8 ps each). Every partition budget held in every placed context
-except one in shift at SS (Known limits). The latency and budget tables
-below still describe clean_2.
+except one in shift at SS (Known limits). The latency tables, the budget
+margins and the flat timing below are clean_6's.
 
 Clock latency per instance
 --------------------------
@@ -57,7 +57,7 @@ layout and writes the latency table into ``table.rst`` of its output folder,
 one table for each mode and corner. ``make own-checks`` runs it with the
 output folder ``build/flat``, and ``make signoff`` regenerates the table with
 the rest of the sign-off. The tables below are that script's output from
-the release run clean_2.
+run clean_6.
 
 In the table, Branch is the ``clk`` arrival at the partition's ``clk`` pin,
 Insertion is the partition's own built insertion from that pin to its flops
@@ -72,12 +72,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 433/467/491        433/467/491            57.7   913
-   u_tile0            237.2 181/199/254        418/436/491            73.3  3708
-   u_tile1            253.5 181/199/254        435/452/508            73.3  3708
-   u_tile2            276.0 181/199/254        457/475/530            73.3  3708
-   u_tile3            268.1 181/199/254        449/467/522            73.3  3708
-   u_link_select      300.7 140/146/166        440/447/467            26.3  2239
+   top                  0.0 399/432/458        399/432/458            59.5   913
+   u_tile0            224.5 175/193/222        400/417/447            46.8  3708
+   u_tile1            228.3 176/193/222        404/422/451            46.9  3708
+   u_tile2            261.5 176/193/222        437/455/484            46.9  3708
+   u_tile3            261.0 176/194/223        437/455/484            46.9  3708
+   u_link_select      292.3 141/148/167        433/440/460            26.7  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func FF
@@ -86,12 +86,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 259/278/296        259/278/296            36.8   913
-   u_tile0            149.9 107/118/166        257/268/316            59.8  3708
-   u_tile1            149.7 106/117/166        256/267/315            59.8  3708
-   u_tile2            163.3 106/117/166        269/280/329            59.8  3708
-   u_tile3            166.0 106/117/166        272/283/332            59.8  3708
-   u_link_select      187.9 80/86/102          268/273/290            21.8  2239
+   top                  0.0 233/255/272        233/255/272            38.9   913
+   u_tile0            138.6 105/116/135        243/255/274            30.7  3708
+   u_tile1            136.1 104/115/134        240/251/271            30.7  3708
+   u_tile2            154.7 104/115/134        258/270/289            30.7  3708
+   u_tile3            162.0 105/117/136        267/279/298            30.7  3708
+   u_link_select      182.7 82/88/105          265/271/287            22.3  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func TT
@@ -100,31 +100,31 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 322/346/366        322/346/366            44.5   913
-   u_tile0            180.0 134/147/197        314/328/377            63.4  3708
-   u_tile1            185.6 133/147/197        319/332/382            63.4  3708
-   u_tile2            202.6 133/147/197        336/349/399            63.4  3708
-   u_tile3            201.6 133/147/197        335/348/398            63.4  3708
-   u_link_select      227.8 101/108/124        329/335/352            23.1  2239
+   top                  0.0 293/319/339        293/319/339            46.6   913
+   u_tile0            169.2 131/144/167        300/313/336            36.0  3708
+   u_tile1            168.8 130/144/166        299/312/335            36.0  3708
+   u_tile2            192.6 130/143/166        323/336/359            36.0  3708
+   u_tile3            196.8 132/145/168        329/342/365            36.0  3708
+   u_link_select      221.4 104/110/127        325/331/349            23.6  2239
    =============== ======== ================== ================== ======== =====
 
-Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_2 measured:
+Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_6 measured:
 
 ====== ======================= ==================
 Corner Insertion, limit 595 ps Skew, limit 100 ps
 ====== ======================= ==================
-SS     530.4 ps                112.4 ps
-TT     399.2 ps                85.2 ps
-FF     331.6 ps                76.1 ps
+SS     484.2 ps                85.7 ps
+TT     364.6 ps                72.1 ps
+FF     298.0 ps                65.3 ps
 ====== ======================= ==================
 
-The skew at SS breaks the limit. It is the tile's own spread of 73.3 ps, set
-by one leaf net that the router detoured, and 39 ps between the tiles' mean
-arrivals.
+At SS the earliest pins are top registers (399 ps) and the latest are in
+u_tile2 and u_tile3, whose branches arrive about 35 ps after those of
+u_tile0 and u_tile1.
 
-The branches have this structure in the final netlist of top_layout_7. All
-buffers are LVT unless named otherwise, and the delays are the Branch column
-above.
+The branches had this structure in the final netlist of top_layout_7. All
+buffers are LVT unless named otherwise, and the delays are that run's Branch
+column.
 
 ============= ================================================== ======================
 Instance      Top branch from the ``clk`` pin                    Delay SS/TT/FF ps
@@ -275,10 +275,10 @@ flat_7 itself checked the older budgets, under which 285 of 1,271 pin
 contexts broke at func SS. The Run 7 column is the same contexts held
 against the budgets above.
 
-In the release run clean_2 every func budget held in every placed context,
-and one shift budget broke (``u_tile2/ring_rst_n``, 2.6 ps over its
-maximum). The flat script's table of that run gives the worst margin to the
-minimum and to the maximum over every instance, bit and corner:
+In run clean_6 every func budget held in every placed context, and one
+shift budget broke (``u_tile0/rst_n``, 2.6 ps over its maximum). The flat
+script's table of that run gives the worst margin to the minimum and to the
+maximum over every instance, bit and corner:
 
 .. code-block:: text
 
@@ -287,70 +287,70 @@ minimum and to the maximum over every instance, bit and corner:
    =============== ==================== ====== ====== ====== ====== ======
    Instance        Pins                 Dir    Mode   Budget Min    Max
    =============== ==================== ====== ====== ====== ====== ======
-   u_link_select   lookup_dest          inp    func      300    121    169
-   u_link_select   lookup_dest          inp    shift     300    121    169
-   u_link_select   lookup_ready         out    func      520     80    111
-   u_link_select   lookup_ready         out    shift     520     80    106
-   u_link_select   lookup_valid         inp    func      300    129    161
-   u_link_select   lookup_valid         inp    shift     300    129    161
-   u_link_select   result_bundle        out    func      300    106    262
-   u_link_select   result_bundle        out    shift     300    106    262
-   u_link_select   result_valid         out    func      300    119    233
-   u_link_select   result_valid         out    shift     300    119    232
-   u_link_select   ring_in_data         inp    func     1200    284    730
-   u_link_select   ring_in_data         inp    shift    1200    282    724
-   u_link_select   ring_in_first        inp    func     1200    301    759
-   u_link_select   ring_in_first        inp    shift    1200    298    753
-   u_link_select   ring_in_valid        inp    func     1200    298    765
-   u_link_select   ring_in_valid        inp    shift    1200    295    759
-   u_link_select   ring_out_data        out    func     1200    111   1057
-   u_link_select   ring_out_data        out    shift    1200    114   1062
-   u_link_select   ring_out_first       out    func     1200    129   1066
-   u_link_select   ring_out_first       out    shift    1200    131   1072
-   u_link_select   ring_out_valid       out    func     1200    128   1064
-   u_link_select   ring_out_valid       out    shift    1200    130   1070
-   u_link_select   ring_rst_n           inp    shift    3400    102    206
-   u_link_select   rst_n                inp    shift    3400     54    310
-   u_link_select   rx_cell              inp    func      300    117    166
-   u_link_select   rx_cell              inp    shift     300    117    166
-   u_link_select   rx_ready             out    func      300    137     75
-   u_link_select   rx_ready             out    shift     300    137     75
-   u_link_select   rx_valid             inp    func      300    140    134
-   u_link_select   rx_valid             inp    shift     300    140    134
-   u_link_select   scan_in              inp    func      550     47    144
-   u_link_select   scan_in              inp    shift    3300     44    198
-   u_link_select   scan_out             out    func      550     88    216
-   u_link_select   scan_out             out    shift    3300     91    262
-   u_tile*         depth_data           inp    func      590      9     49
-   u_tile*         depth_data           inp    shift     590     13     53
-   u_tile*         depth_ready          out    func      520     82     33
-   u_tile*         depth_ready          out    shift     520     85     29
-   u_tile*         depth_valid          inp    func      540     16      3
-   u_tile*         depth_valid          inp    shift     540     20      7
-   u_tile*         level_data           out    func      640     36    319
-   u_tile*         level_data           out    shift     640     36    319
-   u_tile*         level_ready          inp    func      420    122     11
-   u_tile*         level_ready          inp    shift     420    122     11
-   u_tile*         level_valid          out    func      690     98    243
-   u_tile*         level_valid          out    shift     690     98    243
-   u_tile*         ring_in_data         inp    func     1200    140    774
-   u_tile*         ring_in_data         inp    shift    1200    137    768
-   u_tile*         ring_in_first        inp    func     1200    141    796
-   u_tile*         ring_in_first        inp    shift    1200    138    790
-   u_tile*         ring_in_valid        inp    func     1200    146    814
-   u_tile*         ring_in_valid        inp    shift    1200    144    808
-   u_tile*         ring_out_data        out    func     1200    207    576
-   u_tile*         ring_out_data        out    shift    1200    209    582
-   u_tile*         ring_out_first       out    func     1200    218    658
-   u_tile*         ring_out_first       out    shift    1200    221    664
-   u_tile*         ring_out_valid       out    func     1200    216    665
-   u_tile*         ring_out_valid       out    shift    1200    218    671
-   u_tile*         ring_rst_n           inp    shift    3400    234     -3
-   u_tile*         rst_n                inp    shift    3400    145     98
-   u_tile*         scan_in              inp    func      650     31     20
-   u_tile*         scan_in              inp    shift    3400     32     74
-   u_tile*         scan_out             out    func      770    116    161
-   u_tile*         scan_out             out    shift    3500    119    215
+   u_link_select   lookup_dest          inp    func      300    107    155
+   u_link_select   lookup_dest          inp    shift     300    107    155
+   u_link_select   lookup_ready         out    func      520     92     93
+   u_link_select   lookup_ready         out    shift     520     92     96
+   u_link_select   lookup_valid         inp    func      300    128    131
+   u_link_select   lookup_valid         inp    shift     300    128    131
+   u_link_select   result_bundle        out    func      300    116    270
+   u_link_select   result_bundle        out    shift     300    116    270
+   u_link_select   result_valid         out    func      300    132    245
+   u_link_select   result_valid         out    shift     300    132    245
+   u_link_select   ring_in_data         inp    func     1200    251    707
+   u_link_select   ring_in_data         inp    shift    1200    249    702
+   u_link_select   ring_in_first        inp    func     1200    261    781
+   u_link_select   ring_in_first        inp    shift    1200    259    777
+   u_link_select   ring_in_valid        inp    func     1200    259    786
+   u_link_select   ring_in_valid        inp    shift    1200    257    781
+   u_link_select   ring_out_data        out    func     1200    100   1058
+   u_link_select   ring_out_data        out    shift    1200    103   1063
+   u_link_select   ring_out_first       out    func     1200    107   1066
+   u_link_select   ring_out_first       out    shift    1200    110   1071
+   u_link_select   ring_out_valid       out    func     1200    121   1065
+   u_link_select   ring_out_valid       out    shift    1200    123   1070
+   u_link_select   ring_rst_n           inp    shift    3400    100    226
+   u_link_select   rst_n                inp    shift    3400     89    200
+   u_link_select   rx_cell              inp    func      300    106    147
+   u_link_select   rx_cell              inp    shift     300    106    147
+   u_link_select   rx_ready             out    func      300    151     88
+   u_link_select   rx_ready             out    shift     300    151     89
+   u_link_select   rx_valid             inp    func      300    137    118
+   u_link_select   rx_valid             inp    shift     300    137    118
+   u_link_select   scan_in              inp    func      550     37    165
+   u_link_select   scan_in              inp    shift    3300     37    212
+   u_link_select   scan_out             out    func      550     97    201
+   u_link_select   scan_out             out    shift    3300     97    254
+   u_tile*         depth_data           inp    func      590     13     54
+   u_tile*         depth_data           inp    shift     590     12     52
+   u_tile*         depth_ready          out    func      520     84     22
+   u_tile*         depth_ready          out    shift     520     84     24
+   u_tile*         depth_valid          inp    func      540     20      9
+   u_tile*         depth_valid          inp    shift     540     18      6
+   u_tile*         level_data           out    func      640     50    360
+   u_tile*         level_data           out    shift     640     50    360
+   u_tile*         level_ready          inp    func      420    109    113
+   u_tile*         level_ready          inp    shift     420    109    113
+   u_tile*         level_valid          out    func      690    107    265
+   u_tile*         level_valid          out    shift     690    107    265
+   u_tile*         ring_in_data         inp    func     1200    131    753
+   u_tile*         ring_in_data         inp    shift    1200    129    748
+   u_tile*         ring_in_first        inp    func     1200    160    803
+   u_tile*         ring_in_first        inp    shift    1200    157    798
+   u_tile*         ring_in_valid        inp    func     1200    138    815
+   u_tile*         ring_in_valid        inp    shift    1200    136    810
+   u_tile*         ring_out_data        out    func     1200    248    649
+   u_tile*         ring_out_data        out    shift    1200    250    654
+   u_tile*         ring_out_first       out    func     1200    246    680
+   u_tile*         ring_out_first       out    shift    1200    248    685
+   u_tile*         ring_out_valid       out    func     1200    251    686
+   u_tile*         ring_out_valid       out    shift    1200    253    691
+   u_tile*         ring_rst_n           inp    shift    3550    165    224
+   u_tile*         rst_n                inp    shift    3400    195     -3
+   u_tile*         scan_in              inp    func      650     28    109
+   u_tile*         scan_in              inp    shift    3400     28    157
+   u_tile*         scan_out             out    func      770     63    153
+   u_tile*         scan_out             out    shift    3500     63    189
    =============== ==================== ====== ====== ====== ====== ======
 
 Flat timing
@@ -373,37 +373,31 @@ It judges setup and hold at SS and FF, annotation of every loaded net,
 unclocked registers, clock insertion and skew, and every partition budget in
 its placed contexts. TT is reported for information.
 
-Figures of clean_2, worst slack with the violating endpoints in brackets:
+Figures of clean_6, worst slack with the violating endpoints in brackets:
 
 ======= ====== ================= ================= =================
 Mode    Corner Setup ps          Hold ps           Budgets broken
 ======= ====== ================= ================= =================
-func    SS     -7.9 (2)          +4.6              0 of 986
-func    TT     +114.0            +2.9              not judged
-func    FF     +166.8            -1.1 (4)          0 of 986
-shift   SS     +460.8            +4.6              1 of 997
-shift   FF     +726.3            -1.1 (4)          0 of 996
-capture SS     +5,540.1          -1.1 (1)          not judged
-capture FF     +6,196.0          -8.1 (7)          not judged
+func    SS     +19.7             +22.9             0 of 986
+func    TT     +135.0            +11.0             not judged
+func    FF     +182.9            +3.8              0 of 986
+shift   SS     +356.6            +22.9             1 of 997
+shift   FF     +682.8            +3.8              0 of 996
+capture SS     +5,488.1          +22.9             not judged
+capture FF     +6,141.9          +3.8              not judged
 ======= ====== ================= ================= =================
 
-Each level alone in capture: fcu_top passes at FF (+5.2 ps) and misses by
-1.1 ps at SS, fcu_tile misses by 35.2 ps and fcu_link_select by 24.5 ps at
-FF, on the ring nodes' response paths from core to ring.
+Each level alone in capture passes at both corners, at FF with +9.1 ps
+(fcu_tile), +4.1 ps (fcu_link_select) and +14.8 ps (fcu_top).
 
-Worst paths of clean_2:
+Worst paths of clean_6:
 
-- Setup, func SS: ``rx_valid`` into ``u_receive_station.in_ready``
-  (-7.9 ps). The receive station hangs on u_link_select's branch, whose
-  registers arrive about 45 ps before the register that the input budgets
-  count from.
-- Hold, func and shift FF: the scan path into
-  ``gen_lane[3].u_lane.difference_base[18]/SI`` in every tile (-1.1 ps),
-  which the ECO's hold buffers now repair in the tile alone (tile_r9).
-- Hold, capture FF: ``u_tile3/u_ring_node.u_core_access.response_data[17]``
-  to ``u_tile3/u_ring_node.data_high[1]`` (-8.1 ps).
-- Budgets, shift SS: ``u_tile2/ring_rst_n`` arrives at 3,402.6 ps against
-  its 3,400 ps maximum.
+- Setup, func SS: the entry clock gate enable of lane 3 in every tile
+  (``u_tile3/gen_lane[3].u_lane.u_entry_gate.u_icg/ENA``, +19.7 ps).
+- Hold, func, shift and capture FF: the address of a weight RAM of the link
+  select (``u_link_select/u_bank2.u_ram/addr_in[0]``, +3.8 ps).
+- Budgets, shift SS: ``u_tile0/rst_n`` arrives at 3,402.6 ps against its
+  3,400 ps maximum (Known limits).
 
 Clocks, resets and test
 -----------------------

@@ -196,6 +196,8 @@ Cell area, top                   874.0 um2             904.3 um2
 Summed drop, VSS                 2.733%                2.735%
 ================================ ===================== =====================
 
-Not run in this round: ``make handoff``, so the hand-off views and the
-latency and budget tables of the integration notes are still those of
-clean_2.
+``make handoff NUM_CORES=4`` then ran in the same clone on clean_6's final
+databases and wrote every level's GDS, LEF, netlist, Liberty, SPEF and SDC
+(36 SPEF and SDC files checked, exit 0). The latency tables, budget margins
+and flat timing of the integration notes were taken from clean_6's flat
+timing output.

@@ -39,7 +39,8 @@ setup and hold in func, shift and capture at SS and FF, capture at every
 level alone, insertion and skew, and every partition budget in func and in
 shift at FF. At SS in shift, the tiles' `rst_n` budget broke in one
 context: u_tile0's pin sees 3402.6 ps against 3400 ps. That item is listed
-under Open items.
+under Open items. `make handoff` then built every hand-off view from
+clean_6's final databases.
 
 This round fixed two misses of clean_5 at their causes. The ECO's hold
 buffer surplus step now keeps the capture hold through every buffer that it
