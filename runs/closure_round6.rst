@@ -143,7 +143,8 @@ The top's cell area grew from 874.0 to 904.3 um2 on the new placement,
 which carries the repeaters of the repair after global routing, so the
 record kept from clean_5 no longer held. ``signoff run --record`` on
 clean_6's top layout, in a clone of commit 2bf72fc, renewed the top's
-figures in runs/signoff.csv. The partitions' records held, and were left.
+figures in runs/signoff.csv and said ``SIGNOFF PASS fcu_top: 28 passed``
+(record not applicable). The partitions' records held, and were left.
 
 The project's own checks: targets, scan flush of every chain and the
 four-state reset check passed. Flat timing passed setup and hold in func,
