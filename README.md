@@ -25,11 +25,12 @@ to that commit and `make -j2 signoff NUM_CORES=6` ran again, to 06:03 UTC.
 The partitions' stamps hash the content of their inputs, so their layouts
 stood, their sign-off ran again and passed, and the top was built again
 from synthesis to GDS, ECO included. The top passed 28 checks and failed
-the record check alone, since repeaters and capture hold buffers took its
-cell area from the recorded 874.0 to 904.3 um2. `signoff run --record` on
-clean_6's top layout, in a clone of the same commit, renewed its figures,
-and they were committed. The one run therefore did not itself say PASS at
-every level.
+the record check alone, since its cell area on the new placement, which
+carries the repeaters of the repair after global routing, came to 904.3
+um2 against the recorded 874.0. `signoff run --record` on clean_6's top
+layout, in a clone of the same commit, said SIGNOFF PASS (28 checks), and
+its figures were committed (3251979). The one run therefore did not itself
+say PASS at every level.
 
 Of the project's own checks in clean_6, the physical targets (hold
 buffers, SLVT share, utilization, keep-out, channels, pin sides and the
