@@ -176,13 +176,15 @@ set_input_delay {*}$ring -min [expr {$mode eq "func" ? -100 : -170}] [get_ports 
 # At -200 ps its hold buffers sat on the wire into the ring reset
 # synchronizer and broke the functional 1,000 ps bound.
 # The late ends are the placed top's: the top's 3,000 ps port budget and its
-# buffered wire to the four tiles gave rst_n windows up to 3,367 ps and
-# ring_rst_n windows up to 3,473 ps at SS in shift, against the ring
-# branches' mean (flat timing of clean_3 taken on). ring_rst_n takes 3,550 ps,
-# 77 ps over the latest; rst_n keeps 3,400 ps, 33 ps over its latest. Both
+# buffered wire to the four tiles gave ring_rst_n windows up to 3,473 ps at
+# SS in shift, against the ring branches' mean (flat timing of clean_3 taken
+# on), and rst_n windows up to 3,402.6 ps against the core branches' mean
+# (flat timing of clean_6, where the top's repair after global routing puts
+# two repeaters on the rst_n wire for the partition pins' slew). Both take
+# 3,550 ps: 77 ps over ring_rst_n's latest and 147 ps over rst_n's. Both
 # leave the tile over 6 ns of its 10 ns test cycle.
 if {$test_clock} {
-  set_input_delay {*}$core -max 3400 [get_ports rst_n]
+  set_input_delay {*}$core -max 3550 [get_ports rst_n]
   set_input_delay {*}$core -min -50 [get_ports rst_n]
   set_input_delay {*}$ring -max 3550 [get_ports ring_rst_n]
   set_input_delay {*}$ring -min -50 [get_ports ring_rst_n]

@@ -558,7 +558,7 @@ Pins                                  Clock      Old min/max  New min/max  Run 7
 ``scan_out`` (core chains), shift     test clk   -50/3300     0/3500       -119.3   30.7     30.7
 ``scan_in[15]``, shift                test clk   -200/3300    -170/3400    50.5     20.5     66.0
 ``scan_out[15]``, shift               test clk   -200/3300    -60/3400     -55.9    44.1     88.0
-``rst_n``, shift                      test clk   -50/3300     -50/3400     -0.5     99.5     99.5
+``rst_n``, shift                      test clk   -50/3300     -50/3550     -0.5     249.5    249.5
 ``ring_rst_n``, shift                 test clk   -200/3300    -50/3550     93.3     112.8    26.0
 ===================================== ========== ============ ============ ======== ======== ======
 
@@ -567,8 +567,13 @@ clean_3 taken on. The top's 3,000 ps port budget and its buffered wire to
 the four tiles gave input windows ending at 3,410.5 to 3,473.0 ps at SS,
 against the ring branches' mean arrival in each tile, over the 3,400 ps of
 run 7's set. It takes 3,550 ps, 77 ps over the latest, and the tile keeps
-over 6 ns of its 10 ns test cycle on the pin. ``rst_n`` keeps 3,400 ps,
-33 ps over its latest window in the same run.
+over 6 ns of its 10 ns test cycle on the pin. ``rst_n`` kept 3,400 ps,
+33 ps over its latest window in that run, until the release run clean_6: its
+top's repair after global routing puts two repeaters on the rst_n wire for
+the partition pins' slew (98 ps at SS), and ``u_tile0`` then saw a window
+ending at 3,402.6 ps at SS against the core branches' mean. ``rst_n`` takes
+3,550 ps like ``ring_rst_n``, 147 ps over that window, and the tile keeps
+over 6 ns of its test cycle on the pin.
 
 The tile's core ``scan_out`` pins are re-derived from the placed top of the
 release run clean_2. They drive the top's ``scan_out`` ports through the

@@ -83,7 +83,7 @@ output_ns = [-0.06, 3.4]
 [[timing.port]]
 name = ["rst_n"]
 modes = ["shift"]
-input_ns = [-0.05, 3.4]
+input_ns = [-0.05, 3.55]
 
 [[timing.port]]
 name = ["ring_rst_n"]
