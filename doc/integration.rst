@@ -10,13 +10,15 @@ block runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and ``ring_clk`` at
 200 MHz, asynchronous to ``clk``.
 
 These notes give what the chip needs to place, clock, time, power and test
-the block. The design is not signed off, and the open items are listed under
+the block. The design is signed off: run clean_7 (commit 4e6cfec, one
+``make signoff`` from a clean clone) gave SIGNOFF PASS at every level, and
+every check of the project's own passed. What remains weak is listed under
 Known limits.
 
 Each figure below comes from a named run. The latency tables, the
 hierarchy's insertion and skew, the budget margins in context and the flat
-timing come from run clean_6 (commit 2bf72fc, runs/closure_round6.rst), and
-``make handoff`` built the hand-off views from clean_6's final databases.
+timing come from run clean_7 (commit 4e6cfec, runs/closure_round7.rst), and
+``make handoff`` built the hand-off views from clean_7's final databases.
 The other figures (branch structure, the budget derivation, scan chains,
 physical data) still come from layout_1, top_layout_7 and flat_7 (commits
 9b3c88e and cfd8dee) and are marked so; they predate the outlines, budgets
@@ -39,13 +41,15 @@ pins, and the ECO's hold repair. The run clean_6 (commit 2bf72fc, ``make
 signoff`` from a clean clone, continued once after a router stop in the
 top, runs/closure_round6.rst) built every level on them. Sign-off passed
 every check of every level on clean_6's layouts except the top's record,
-which was then renewed from the same layout. Flat timing of clean_6
-measured an insertion of 484.2 ps and a skew of 85.7 ps at SS over the
-17,984 clock pins, 364.6 and 72.1 ps at TT, 298.0 and 65.3 ps at FF. Setup
-passed at SS (+19.7 ps in func) and hold at FF in func, shift and flat
-capture (+3.8 ps each). Every partition budget held in every placed context
-except one in shift at SS (Known limits). The latency tables, the budget
-margins and the flat timing below are clean_6's.
+which was then renewed from the same layout. clean_7 (commit 4e6cfec)
+changed only the tiles' ``rst_n`` budget in shift (runs/closure_round7.rst)
+and its layouts came out with clean_6's figures at every level. Flat
+timing of clean_6 and clean_7 measured an insertion of 484.2 ps and a skew
+of 85.7 ps at SS over the 17,984 clock pins, 364.6 and 72.1 ps at TT, 298.0
+and 65.3 ps at FF. Setup passed at SS (+19.7 ps in func) and hold at FF in func, shift and flat
+capture (+3.8 ps each). In clean_7 every partition budget held in every
+placed context. The latency tables, the budget margins and the flat timing
+below are clean_7's.
 
 Clock latency per instance
 --------------------------
@@ -57,7 +61,7 @@ layout and writes the latency table into ``table.rst`` of its output folder,
 one table for each mode and corner. ``make own-checks`` runs it with the
 output folder ``build/flat``, and ``make signoff`` regenerates the table with
 the rest of the sign-off. The tables below are that script's output from
-run clean_6.
+run clean_7, the same as clean_6's.
 
 In the table, Branch is the ``clk`` arrival at the partition's ``clk`` pin,
 Insertion is the partition's own built insertion from that pin to its flops
@@ -108,7 +112,7 @@ the difference between the latest and earliest arrival of the instance.
    u_link_select      221.4 104/110/127        325/331/349            23.6  2239
    =============== ======== ================== ================== ======== =====
 
-Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_6 measured:
+Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_7 measured:
 
 ====== ======================= ==================
 Corner Insertion, limit 595 ps Skew, limit 100 ps
@@ -237,12 +241,14 @@ Pins                         Dir Clock      Min/max ps Faces          Run 7 ps M
 ``scan_out`` core, shift     out test clock 0/3500     top port       30.7     30.7
 ``scan_in[15]``, shift       in  test clock -170/3400  top port       20.5     66.0
 ``scan_out[15]``, shift      out test clock -60/3400   top port       44.1     88.0
-``rst_n``, shift             in  test clock -50/3400   top port       99.5     99.5
+``rst_n``, shift             in  test clock -50/3550   top port       249.5    249.5
 ``ring_rst_n``, shift        in  test clock -50/3550   top port       112.8    26.0
 ============================ === ========== ========== ============== ======== =========
 
 The tile's ``ring_rst_n`` in shift ends at 3,550 ps, re-derived from the
-placed top of clean_3 taken on (windows up to 3,473.0 ps at SS), and its
+placed top of clean_3 taken on (windows up to 3,473.0 ps at SS), and so does
+its ``rst_n``, re-derived from the placed top of clean_6 (windows up to
+3,402.6 ps at SS). Its
 core ``scan_out`` pins start at 0 ps, from the placed top of clean_2, which
 left 116 ps of hold over -50 ps; see the specification, section Partition
 port budgets.
@@ -275,9 +281,9 @@ flat_7 itself checked the older budgets, under which 285 of 1,271 pin
 contexts broke at func SS. The Run 7 column is the same contexts held
 against the budgets above.
 
-In run clean_6 every func budget held in every placed context, and one
-shift budget broke (``u_tile0/rst_n``, 2.6 ps over its maximum). The flat
-script's table of that run gives the worst margin to the minimum and to the
+In run clean_7 every budget held in every placed context, in func and in
+shift. In clean_6 one shift budget had broken (``u_tile0/rst_n``, 2.6 ps
+over the old 3,400 ps maximum). The flat script's table of clean_7 gives the worst margin to the minimum and to the
 maximum over every instance, bit and corner:
 
 .. code-block:: text
@@ -346,7 +352,7 @@ maximum over every instance, bit and corner:
    u_tile*         ring_out_valid       out    func     1200    251    686
    u_tile*         ring_out_valid       out    shift    1200    253    691
    u_tile*         ring_rst_n           inp    shift    3550    165    224
-   u_tile*         rst_n                inp    shift    3400    195     -3
+   u_tile*         rst_n                inp    shift    3550    195    147
    u_tile*         scan_in              inp    func      650     28    109
    u_tile*         scan_in              inp    shift    3400     28    157
    u_tile*         scan_out             out    func      770     63    153
@@ -373,7 +379,7 @@ It judges setup and hold at SS and FF, annotation of every loaded net,
 unclocked registers, clock insertion and skew, and every partition budget in
 its placed contexts. TT is reported for information.
 
-Figures of clean_6, worst slack with the violating endpoints in brackets:
+Figures of clean_7, worst slack with the violating endpoints in brackets:
 
 ======= ====== ================= ================= =================
 Mode    Corner Setup ps          Hold ps           Budgets broken
@@ -381,7 +387,7 @@ Mode    Corner Setup ps          Hold ps           Budgets broken
 func    SS     +19.7             +22.9             0 of 986
 func    TT     +135.0            +11.0             not judged
 func    FF     +182.9            +3.8              0 of 986
-shift   SS     +356.6            +22.9             1 of 997
+shift   SS     +356.6            +22.9             0 of 996
 shift   FF     +682.8            +3.8              0 of 996
 capture SS     +5,488.1          +22.9             not judged
 capture FF     +6,141.9          +3.8              not judged
@@ -390,14 +396,12 @@ capture FF     +6,141.9          +3.8              not judged
 Each level alone in capture passes at both corners, at FF with +9.1 ps
 (fcu_tile), +4.1 ps (fcu_link_select) and +14.8 ps (fcu_top).
 
-Worst paths of clean_6:
+Worst paths of clean_7:
 
 - Setup, func SS: the entry clock gate enable of lane 3 in every tile
   (``u_tile3/gen_lane[3].u_lane.u_entry_gate.u_icg/ENA``, +19.7 ps).
 - Hold, func, shift and capture FF: the address of a weight RAM of the link
   select (``u_link_select/u_bank2.u_ram/addr_in[0]``, +3.8 ps).
-- Budgets, shift SS: ``u_tile0/rst_n`` arrives at 3,402.6 ps against its
-  3,400 ps maximum (Known limits).
 
 Clocks, resets and test
 -----------------------
@@ -533,9 +537,9 @@ Power grid:
   points are generated by signoff/bump_sources.py.
 
 Static drop, from sign-off ir of each level and the targets script in
-clean_6, against 0.7 V. The RAMs are assumed at 1.5 mW for each
-fakeram7_64x28 and 4 mW for each fakeram_256x64, on the sign-off workload
-(20.4 mW a tile, 29.8 mW for u_link_select and 112.8 mW for the whole top),
+clean_7 (the same as clean_6), against 0.7 V. The RAMs are assumed at
+1.5 mW for each fakeram7_64x28 and 4 mW for each fakeram_256x64, on the
+sign-off workload (20.4 mW a tile, 29.8 mW for u_link_select and 112.8 mW for the whole top),
 so every figure is an estimate.
 
 ============================= ====================== ====================== =====
@@ -551,24 +555,13 @@ instance
 Known limits
 ------------
 
-The open rows of the sign-off pending list, in its words:
+The sign-off pending list has no open row since clean_7.
 
-- ``flat_budgets`` u_tile0/rst_n in shift at SS arrives at up to 3402.6 ps
-  against the tile's 3400 ps maximum input delay, 2.6 ps over (clean_6); the
-  other 996 pin contexts of shift SS and every context of func and of shift
-  FF hold. The tiles' rst_n margin in shift fell from +30 ps (clean_5) to -3
-  ps: on clean_6's top the net passes two repeaters that the repair after
-  global routing now puts in for the partition pins' slew (wire2642 and
-  load_slew2641, 98 ps at SS). The tile times rst_n in shift against a 10 ns
-  cycle, so its budget can be re-derived from the placed top as ring_rst_n's
-  was (3550 ps), which needs a tile rebuild
-
-The known weaknesses that the project overview lists under Open items, in
-the same words:
+The known weaknesses that the project overview lists, in the same words:
 
 - The clock balance's incremental routes at the top may leave cells over
   capacity in the channel under the tiles. The flow reports the count and
-  leaves them to the detailed router; clean_5 and clean_6 left none.
+  leaves them to the detailed router; clean_5, clean_6 and clean_7 left none.
 - The top's global route has little room at u_link_select's south pins. A
   placement that differed only through the link select's new timing view
   took 30 rounds there and stopped the router (GRT-0183 in clean_6, a fault

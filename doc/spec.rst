@@ -568,7 +568,7 @@ the four tiles gave input windows ending at 3,410.5 to 3,473.0 ps at SS,
 against the ring branches' mean arrival in each tile, over the 3,400 ps of
 run 7's set. It takes 3,550 ps, 77 ps over the latest, and the tile keeps
 over 6 ns of its 10 ns test cycle on the pin. ``rst_n`` kept 3,400 ps,
-33 ps over its latest window in that run, until the release run clean_6: its
+33 ps over its latest window in that run, until the clean run clean_6: its
 top's repair after global routing puts two repeaters on the rst_n wire for
 the partition pins' slew (98 ps at SS), and ``u_tile0`` then saw a window
 ending at 3,402.6 ps at SS against the core branches' mean. ``rst_n`` takes

@@ -93,6 +93,11 @@ clean_6            2bf72fc fcu_tile         signoff run +14.7 func   0          
 clean_6            2bf72fc fcu_link_select  signoff run +94.0 func   0            +4.1      0 (GRT)  0     1,820
 clean_6            2bf72fc fcu_top          signoff run +43.5 func   0            +15.0     0 (GRT)  0     904
 clean_6 flat       2bf72fc every level      flat timing +19.7 func   0            +3.8      n/a      n/a   n/a
+tile_timing_7      4e6cfec fcu_tile         timing only +14.7 func   0            +9.1      n/a      n/a   3,886
+clean_7            4e6cfec fcu_tile         signoff run +14.7 func   0            +9.1      0 (GRT)  0     3,886
+clean_7            4e6cfec fcu_link_select  signoff run +94.0 func   0            +4.1      0 (GRT)  0     1,820
+clean_7            4e6cfec fcu_top          signoff run +43.5 func   0            +15.0     0 (GRT)  0     904
+clean_7 flat       4e6cfec every level      flat timing +19.7 func   0            +3.8      n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========= ======== ===== ===========
 
 Records:
@@ -112,6 +117,7 @@ Records:
 - Closure round 4: supply vias, capture constraints, gate groups, reset window (closure_round4.rst)
 - Closure round 5: the top's channel, the ECO's hold bound, scan outputs, hold buffer surplus (closure_round5.rst)
 - Closure round 6: capture hold through the ECO, slew at the partition pins, the link select's clock pin (closure_round6.rst)
+- Closure round 7: the tiles' rst_n budget in shift, and the signed-off run clean_7 (closure_round7.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the

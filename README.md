@@ -11,61 +11,49 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 <img src="doc/images/fcu_top_final.png" width="480" alt="fcu_top after routing: four tiles along the north edge with their level stations in the channel below, the link-selection partition at south centre, the keep-out in the south-west">
 
-**Status: not signed off.** In run clean_6 every level passed every
-sign-off check except the top's record check, and one of the project's own
-flat timing checks missed one partition budget by 2.6 ps.
+**Status: signed off.** Run clean_7, one `make -j2 signoff NUM_CORES=6`
+from a clean clone of commit 4e6cfec with an empty `build/`, from 06:55 to
+10:14 UTC on 2026-12-27, built every level from synthesis to GDS, ECOs
+included, and gave SIGNOFF PASS at fcu_tile (28 checks), fcu_link_select
+(28 checks) and fcu_top (29 checks) against the recorded figures of its own
+commit (runs/closure_round7.rst). `make signoff` exited 0.
 
-Run clean_6 began as one `make -j2 signoff NUM_CORES=6` from a clean clone
-of commit 0e8dfd6 with an empty `build/`, from 02:01 UTC on 2026-12-27
-(runs/closure_round6.rst). It built and signed off both partitions
-(SIGNOFF PASS, 28 checks each), then stopped in the top's first global
-route on a router fault (GRT-0183) at u_link_select's clock pin. Commit
-2bf72fc changed only the top's route settings. The same clone was brought
-to that commit and `make -j2 signoff NUM_CORES=6` ran again, to 06:03 UTC.
-The partitions' stamps hash the content of their inputs, so their layouts
-stood, their sign-off ran again and passed, and the top was built again
-from synthesis to GDS, ECO included. The top passed 28 checks and failed
-the record check alone, since its cell area on the new placement, which
-carries the repeaters of the repair after global routing, came to 904.3
-um2 against the recorded 874.0. `signoff run --record` on clean_6's top
-layout, in a clone of the same commit, said SIGNOFF PASS (28 checks), and
-its figures were committed (3251979). The one run therefore did not itself
-say PASS at every level.
+Every one of the project's own checks passed in the same run: flat timing
+in func, shift and capture at SS and FF, with insertion, skew and every
+partition budget in every placed context; capture timing of every level
+alone; the physical targets (hold buffers, SLVT share, utilization,
+keep-out, channels, pin sides and the summed drop); the scan flush of every
+chain (16, 16 and 88 chains at the three levels); and the four-state reset
+check. `make handoff` then built every hand-off view from clean_7's final
+databases.
 
-Of the project's own checks in clean_6, the physical targets (hold
-buffers, SLVT share, utilization, keep-out, channels, pin sides and the
-summed drop), the scan flush of every chain (16, 16 and 88 chains at the
-three levels) and the four-state reset check passed. Flat timing passed
-setup and hold in func, shift and capture at SS and FF, capture at every
-level alone, insertion and skew, and every partition budget in func and in
-shift at FF. At SS in shift, the tiles' `rst_n` budget broke in one
-context: u_tile0's pin sees 3402.6 ps against 3400 ps. That item is listed
-under Open items. `make handoff` then built every hand-off view from
-clean_6's final databases.
+The last miss, one partition budget in context, was fixed in the
+constraints. The tiles' `rst_n` in shift took a 3,400 ps maximum input
+delay, and the placed top of clean_6 drove u_tile0's pin up to 3,402.6 ps
+at SS, through two repeaters that the repair after global routing puts in
+for the partition pins' slew. The budget was re-derived from that placed
+top as `ring_rst_n`'s had been and now ends at 3,550 ps. The flow times the
+resets with no budget, and clean_7's layouts came out with the same
+figures and pictures as clean_6's.
 
-This round fixed two misses of clean_5 at their causes. The ECO's hold
-buffer surplus step now keeps the capture hold through every buffer that it
-steps down (fcu_link_select alone in capture: -37.2 ps to +4.1 ps at FF).
-The top's repair after global routing now gives partition pins a slew
-limit, which buffered the long scan input nets to u_tile1 (flat setup:
--2.6 ps to +19.7 ps at SS). Every timing figure is an estimate, since the
-SRAM views are typical only, and every drop figure rests on the assumed RAM
-power. The pictures in doc/images are clean_6's layouts.
+Every timing figure is an estimate, since the SRAM views are typical only,
+and every drop figure rests on the assumed RAM power. The pictures in
+doc/images are clean_7's layouts.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +14.7 ps, hold +9.1 ps; fcu_link_select +94.0 and +4.1 ps; fcu_top +43.5 and +15.0 ps. Flat: setup +19.7 ps at SS in func, hold +3.8 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +9.1 ps, fcu_link_select +4.1 ps, fcu_top +14.8 ps | clean_6 |
-| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 484.2 ps at SS, 364.6 ps at TT, 298.0 ps at FF | clean_6 flat |
-| Skew across the hierarchy | 100 ps | 85.7 ps at SS, 72.1 ps at TT, 65.3 ps at FF | clean_6 flat |
-| Hold buffers | under 8% of cell area | 3.55% of the design's cell area; fcu_tile 3.02%, fcu_link_select 6.55%, fcu_top 6.66% | clean_6 targets |
-| SLVT cells | at most 25% | 5.71% of cells (fcu_tile 5.31%, fcu_link_select 8.94%, fcu_top 6.82%) | clean_6 targets |
-| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.429% (VSS), fcu_top 2.306% (VSS); summed 2.735% on VSS and 2.493% on VDD, both over u_link_select | clean_6 |
+| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +14.7 ps, hold +9.1 ps; fcu_link_select +94.0 and +4.1 ps; fcu_top +43.5 and +15.0 ps. Flat: setup +19.7 ps at SS in func, hold +3.8 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +9.1 ps, fcu_link_select +4.1 ps, fcu_top +14.8 ps | clean_7 |
+| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 484.2 ps at SS, 364.6 ps at TT, 298.0 ps at FF | clean_7 flat |
+| Skew across the hierarchy | 100 ps | 85.7 ps at SS, 72.1 ps at TT, 65.3 ps at FF | clean_7 flat |
+| Hold buffers | under 8% of cell area | 3.55% of the design's cell area; fcu_tile 3.02%, fcu_link_select 6.55%, fcu_top 6.66% | clean_7 targets |
+| SLVT cells | at most 25% | 5.71% of cells (fcu_tile 5.31%, fcu_link_select 8.94%, fcu_top 6.82%) | clean_7 targets |
+| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.429% (VSS), fcu_top 2.306% (VSS); summed 2.735% on VSS and 2.493% on VDD, both over u_link_select | clean_7 |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload |
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload |
-| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +94.0 ps | clean_6 |
+| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +94.0 ps | clean_7 |
 
 ## Levels
 
@@ -76,9 +64,9 @@ and the top come out well below, and the tile above. LANES = 2 would give
 
 | Level | Instances | Macros | Cells at synthesis | Routed |
 |---|---|---|---|---|
-| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.5% of a 62.2 x 124.7 um core (clean_2), 3,886.2 um2 of standard cells (clean_6) |
-| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 53.4% of a 99.4 x 88.0 um core (clean_2), 1,819.6 um2 of standard cells (clean_6) |
-| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um (clean_2), 5,996 cells and 904.3 um2 of standard cells, 126,554 cells over all levels (clean_6) |
+| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.5% of a 62.2 x 124.7 um core (clean_2), 3,886.2 um2 of standard cells (clean_7) |
+| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 53.4% of a 99.4 x 88.0 um core (clean_2), 1,819.6 um2 of standard cells (clean_7) |
+| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um (clean_2), 5,996 cells and 904.3 um2 of standard cells, 126,554 cells over all levels (clean_7) |
 
 ## Building and checking
 
@@ -127,26 +115,12 @@ pins the benches to 3 threads each and the early syntheses to 2.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause. In short:
+`signoff/pending` has no open row. The design's known weaknesses:
 
-- Partition budgets in context, 2.6 ps over at u_tile0's `rst_n` in shift
-  at SS (clean_6): the pin sees up to 3402.6 ps against the tile's 3400 ps
-  maximum input delay. The tiles' `rst_n` margin in shift was +30 ps in
-  clean_5 and is -3 ps on clean_6's top, where the net passes two
-  repeaters that the repair after global routing now puts in for the
-  partition pins' slew (98 ps at SS). The tile times `rst_n` in shift
-  against a 10 ns cycle, so the budget can be re-derived from the placed
-  top, as that of `ring_rst_n` was (3550 ps), at the cost of a tile rebuild.
-- The record check: no single clean `make signoff` has yet said SIGNOFF
-  PASS at every level against the recorded figures of its own commit.
-  clean_6 failed only the top's record, which was then renewed from its
-  layout.
-
-Known weaknesses:
 
 - The clock balance's incremental routes at the top may leave cells over
   capacity in the channel under the tiles. The flow reports the count and
-  leaves them to the detailed router; clean_5 and clean_6 left none.
+  leaves them to the detailed router; clean_5, clean_6 and clean_7 left none.
 - The top's global route has little room at u_link_select's south pins. A
   placement that differed only through the link select's new timing view
   took 30 rounds there and stopped the router (GRT-0183 in clean_6, a fault
