@@ -10,32 +10,51 @@ block runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and ``ring_clk`` at
 200 MHz, asynchronous to ``clk``.
 
 These notes give what the chip needs to place, clock, time, power and test
-the block. They describe release 1.1, commit cbb641d, which is signed off.
-Run clean_8, one ``make signoff`` of that commit from a clean clone with the
-specification's locked limits beside it, gave SIGNOFF PASS at every level,
-``signoff run --release`` then gave SIGNOFF PASS at every level on its
-databases, and every check of the project's own passed in the same run
-(runs/release.rst). What remains weak is listed under Known limits.
+the block. They describe release 1.2, commit 050deb6, which is signed
+off.
+Release 1.1 (commit cbb641d, run clean_8) stays buildable from its commit,
+and the README names both releases. What remains weak is listed under Known
+limits.
 
-Every figure below comes from clean_8: the latency tables and the branch
+Run clean_10 built the layouts of release 1.2 with ``make -j2 layout
+NUM_CORES=6`` of commit 735ef06, in a fresh clone with an empty ``build/``
+and the specification's locked limits beside it, from 04:05 to 06:29 UTC on
+2026-12-28. ``signoff run --record`` on each level then renewed the run
+record (runs/signoff.csv), in which the partitions' figures stayed the same
+and the top's changed. The renewed record and the emptied pending list are
+commit 050deb6, which changes no build input. ``make -j2 signoff
+NUM_CORES=6`` of 050deb6 in the same clone found every layout current and
+ran sign-off and the project's own checks. Every level gave SIGNOFF PASS,
+and every check of the project's own passed (runs/release.rst).
+``signoff run --release`` then gave SIGNOFF PASS at every level on
+clean_10's databases. VERIFY
+
+Every figure below comes from clean_10: the latency tables and the branch
 structure, the hierarchy's insertion and skew, the budget margins in
 context, the flat timing, the scan chains, the static drop and the physical
-data. ``make handoff`` built the hand-off views from clean_8's final
-databases. Only the derivation of the partition budgets rests on earlier
-placed tops, as the section Partition budgets says. Every timing figure
-rests on the typical-only SRAM views, and every drop figure on an assumed
-RAM power, so both are estimates.
+data. The hand-off views are built from clean_10's final databases by
+``make handoff`` (section Hand-off views). Only the derivation of the
+partition budgets rests on earlier placed tops, as the section Partition
+budgets says. Every timing figure rests on the typical-only SRAM views, and
+every drop figure on an assumed RAM power, so both are estimates.
 
 The clock structure is that of the closure rounds (runs/closure_round3.rst
-to runs/closure_round6.rst). The tiles' ring branches hang on a trunk
-buffer above the link select, the top's rebalance target is held to 560 ps,
-and the ECO on each routed database repairs capture hold and slow ports.
-Flat timing of clean_8 measured an insertion of 484.2 ps and a skew of
-85.7 ps at SS over the 17,984 clock pins, 364.6 and 72.1 ps at TT, and 298.0
-and 65.3 ps at FF. Setup passed at SS (+19.7 ps in func) and hold at FF in
-func, shift and flat capture (+3.8 ps each), and every partition budget
-held in every placed context. These are the figures of clean_6 and clean_7,
-whose layouts clean_8 repeats.
+to runs/closure_round6.rst). The tiles' ring branches hang on a trunk buffer
+above the link select, the top's rebalance target is held to 560 ps, and the
+ECO on each routed database repairs capture hold and slow ports. Release 1.2
+adds three changes. Every clock gate is sized to ICGx5_ASAP7_75t_L instead
+of ICGx8DC, which cut the hierarchy's clock power from 11.477 mW in clean_8
+to an estimated 8.180 mW in clean_10, at TT on the sign-off workload
+(runs/clock_power.rst). The floorplan script places u_link_select's ``clk``
+pin between the M5 strap pairs nearest the middle of its south edge, with no
+other pin within 2 um, and its branch net now keeps the clock rule. The
+top's station placement (flow/fcu_top/stations.tcl) also moves the
+single-input cells between a station register and its tile's input pin
+beside the pin. Flat timing of clean_10 measured an insertion of 527.1 ps
+and a skew of 90.6 ps at SS over the 17,984 clock pins, 399.1 and 71.7 ps at
+TT, and 326.2 and 64.7 ps at FF. Setup passed at SS (+24.2 ps in func) and
+hold at FF in func, shift and flat capture (+5.0 ps each), and every
+partition budget held in every placed context.
 
 Clock latency per instance
 --------------------------
@@ -47,7 +66,7 @@ layout and writes the latency table into ``table.rst`` of its output folder,
 one table for each mode and corner. ``make own-checks`` runs it with the
 output folder ``build/flat``, and ``make signoff`` regenerates the table with
 the rest of the sign-off. The tables below are that script's output from
-run clean_8.
+run clean_10.
 
 In the table, Branch is the ``clk`` arrival at the partition's ``clk`` pin,
 Insertion is the partition's own built insertion from that pin to its flops
@@ -62,12 +81,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 399/432/458        399/432/458            59.5   913
-   u_tile0            224.5 175/193/222        400/417/447            46.8  3708
-   u_tile1            228.3 176/193/222        404/422/451            46.9  3708
-   u_tile2            261.5 176/193/222        437/455/484            46.9  3708
-   u_tile3            261.0 176/194/223        437/455/484            46.9  3708
-   u_link_select      292.3 141/148/167        433/440/460            26.7  2239
+   top                  0.0 448/476/495        448/476/495            46.4   913
+   u_tile0            247.7 189/213/239        436/460/487            50.5  3708
+   u_tile1            258.2 187/211/237        445/469/495            50.5  3708
+   u_tile2            275.9 187/211/237        463/487/513            50.5  3708
+   u_tile3            283.5 193/217/244        477/501/527            50.4  3708
+   u_link_select      319.7 135/142/158        454/462/478            23.3  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func FF
@@ -76,12 +95,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 233/255/272        233/255/272            38.9   913
-   u_tile0            138.6 105/116/135        243/255/274            30.7  3708
-   u_tile1            136.1 104/115/134        240/251/271            30.7  3708
-   u_tile2            154.7 104/115/134        258/270/289            30.7  3708
-   u_tile3            162.0 105/117/136        267/279/298            30.7  3708
-   u_link_select      182.7 82/88/105          265/271/287            22.3  2239
+   top                  0.0 265/280/292        265/280/292            27.0   913
+   u_tile0            153.1 112/125/147        265/278/300            34.7  3708
+   u_tile1            152.5 109/122/144        261/275/296            34.7  3708
+   u_tile2            159.8 109/122/144        269/282/304            34.7  3708
+   u_tile3            176.8 115/128/149        292/305/326            34.6  3708
+   u_link_select      194.5 78/83/96           273/278/291            18.4  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func TT
@@ -90,29 +109,30 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 293/319/339        293/319/339            46.6   913
-   u_tile0            169.2 131/144/167        300/313/336            36.0  3708
-   u_tile1            168.8 130/144/166        299/312/335            36.0  3708
-   u_tile2            192.6 130/143/166        323/336/359            36.0  3708
-   u_tile3            196.8 132/145/168        329/342/365            36.0  3708
-   u_link_select      221.4 104/110/127        325/331/349            23.6  2239
+   top                  0.0 332/351/364        332/351/364            32.1   913
+   u_tile0            186.7 141/158/181        327/345/368            40.2  3708
+   u_tile1            190.4 137/155/178        328/345/368            40.2  3708
+   u_tile2            201.1 137/155/178        339/356/379            40.2  3708
+   u_tile3            214.4 144/162/185        359/376/399            40.2  3708
+   u_link_select      239.8 99/105/118         338/344/358            19.7  2239
    =============== ======== ================== ================== ======== =====
 
-Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_8 measured:
+Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_10 measured:
 
 ====== ======================= ==================
 Corner Insertion, limit 595 ps Skew, limit 100 ps
 ====== ======================= ==================
-SS     484.2 ps                85.7 ps
-TT     364.6 ps                72.1 ps
-FF     298.0 ps                65.3 ps
+SS     527.1 ps                90.6 ps
+TT     399.1 ps                71.7 ps
+FF     326.2 ps                64.7 ps
 ====== ======================= ==================
 
-At SS the earliest pins are top registers (399 ps) and the latest are in
-u_tile2 and u_tile3, whose branches arrive about 35 ps after those of
-u_tile0 and u_tile1.
+At SS the earliest pins are in u_tile0 (436 ps) and the latest in u_tile3
+(527 ps). The tiles' branches arrive in order from u_tile0 (247.7 ps) to
+u_tile3 (283.5 ps), and u_tile3's own tree is about 5 ps longer than those
+of the other tiles. The top's registers lie between, at 448 to 495 ps.
 
-The branch structure below is read from clean_8's final database of the
+The branch structure below is read from clean_10's final database of the
 top by tests/flat/branches.py (``make branches``, after ``make signoff``),
 which takes the delays from the func latency tables above. The cells are
 listed from the top's port to the partition's pin, and a delay stage is a
@@ -124,85 +144,88 @@ AO21 stage.
 
    Top branches on clk, port first
 
-   ============= ============================================================ =================
-   Instance      Cells from the clk port to the pin                           Delay SS/TT/FF ps
-   ============= ============================================================ =================
-   u_tile0       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT (6  224.5/169.2/138.6
-                 cells, 0 delay stages)
-   u_tile1       2 x BUFx4f SLVT, 3 x BUFx12 LVT, BUFx4 LVT (6 cells, 1 delay 228.3/168.8/136.1
-                 stage)
-   u_tile2       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT,    261.5/192.6/154.7
+   ============= =========================================================== =================
+   Instance      Cells from the clk port to the pin                          Delay SS/TT/FF ps
+   ============= =========================================================== =================
+   u_tile0       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx12f SLVT, BUFx4f SLVT, 247.7/186.7/153.1
+                 BUFx12 LVT (7 cells, 0 delay stages)
+   u_tile1       2 x BUFx4f SLVT, 3 x BUFx12 LVT, 2 x BUFx4 LVT (7 cells, 2  258.2/190.4/152.5
+                 delay stages)
+   u_tile2       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx12 LVT,    275.9/201.1/159.8
                  BUFx4 LVT (7 cells, 1 delay stage)
-   u_tile3       2 x BUFx4f SLVT, 2 x BUFx12 LVT, 2 x BUFx6f SLVT, BUFx12 LVT 261.0/196.8/162.0
-                 (7 cells, 0 delay stages)
-   u_link_select 2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx16f SLVT,  292.3/221.4/182.7
-                 BUFx6f SLVT, BUFx4f SLVT, BUFx12 LVT (9 cells, 0 delay
-                 stages)
-   ============= ============================================================ =================
+   u_tile3       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx6f SLVT,   283.5/214.4/176.8
+                 BUFx12 LVT (7 cells, 0 delay stages)
+   u_link_select 2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12f SLVT, 319.7/239.8/194.5
+                 BUFx12 LVT, 3 x BUFx4 LVT (10 cells, 3 delay stages)
+   ============= =========================================================== =================
 
    Top branches on ring_clk, port first
 
    ============= ============================================================
    Instance      Cells from the ring_clk port to the pin
    ============= ============================================================
-   u_tile0       AO21x1 RVT, 5 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 2 x
-                 BUFx4 LVT (10 cells, 2 delay stages)
-   u_tile1       AO21x1 RVT, 6 x BUFx12 LVT, 3 x BUFx4 LVT (10 cells, 3 delay
+   u_tile0       AO21x1 RVT, 5 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 3 x
+                 BUFx4 LVT (11 cells, 3 delay stages)
+   u_tile1       AO21x1 RVT, 6 x BUFx12 LVT, 4 x BUFx4 LVT (11 cells, 4 delay
                  stages)
-   u_tile2       AO21x1 RVT, 6 x BUFx12 LVT, 3 x BUFx4 LVT (10 cells, 3 delay
+   u_tile2       AO21x1 RVT, 6 x BUFx12 LVT, 4 x BUFx4 LVT (11 cells, 4 delay
                  stages)
    u_tile3       AO21x1 RVT, 5 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 2 x
                  BUFx4 LVT (10 cells, 2 delay stages)
-   u_link_select AO21x1 RVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 6 x
-                 BUFx4 LVT (11 cells, 6 delay stages)
+   u_link_select AO21x1 RVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 7 x
+                 BUFx4 LVT (12 cells, 7 delay stages)
    ============= ============================================================
 
    Nets into the partition clock pins
 
-   ====================== ================================== ========= ========= ===== =================
-   Pin                    Net                                Rule      Routed um Sinks Driver at x, y um
-   ====================== ================================== ========= ========= ===== =================
-   u_tile0/clk            u_tile0_clk_branch_net             CTS_NDR_3 61.1      2     44.3, 105.0
-   u_tile0/ring_clk       u_tile0_ring_clk_delay74_out       default   1.8       1     14.6, 109.1
-   u_tile1/clk            u_tile1_clk_delay8_out             default   1.9       1     89.8, 109.3
-   u_tile1/ring_clk       u_tile1_ring_clk_delay78_out       default   1.2       1     86.4, 109.3
-   u_tile2/clk            u_tile2_clk_delay137_out           default   1.8       1     162.2, 109.1
-   u_tile2/ring_clk       u_tile2_ring_clk_delay82_out       default   1.2       1     159.0, 109.3
-   u_tile3/clk            u_tile3_clk_branch_net             CTS_NDR_9 31.8      2     260.0, 105.3
-   u_tile3/ring_clk       u_tile3_ring_clk_delay85_out       default   1.7       1     231.5, 109.1
-   u_link_select/clk      u_link_select_clk_branch_net       default   30.7      2     143.7, 6.8
-   u_link_select/ring_clk u_link_select_ring_clk_delay92_out default   1.6       1     165.5, 9.4
-   ====================== ================================== ========= ========= ===== =================
+   ====================== =================================== ========= ========= ===== =================
+   Pin                    Net                                 Rule      Routed um Sinks Driver at x, y um
+   ====================== =================================== ========= ========= ===== =================
+   u_tile0/clk            u_tile0_clk_branch_net              CTS_NDR_3 52.3      2     41.9, 105.3
+   u_tile0/ring_clk       u_tile0_ring_clk_delay99_out        default   1.2       1     14.3, 109.3
+   u_tile1/clk            u_tile1_clk_delay8_out              default   1.8       1     89.6, 109.1
+   u_tile1/ring_clk       u_tile1_ring_clk_delay103_out       default   2.0       1     87.2, 109.3
+   u_tile2/clk            u_tile2_clk_delay163_out            default   1.6       1     162.2, 109.3
+   u_tile2/ring_clk       u_tile2_ring_clk_delay107_out       default   2.0       1     159.7, 109.3
+   u_tile3/clk            u_tile3_clk_branch_net              CTS_NDR_9 34.4      2     259.0, 105.8
+   u_tile3/ring_clk       u_tile3_ring_clk_delay109_out       default   1.7       1     231.5, 109.1
+   u_link_select/clk      u_link_select_clk_delay33_out       default   1.2       1     146.3, 9.4
+   u_link_select/ring_clk u_link_select_ring_clk_delay117_out default   1.7       1     165.3, 9.4
+   ====================== =================================== ========= ========= ===== =================
 
    Clock cells of the top, by network (clk up to the clock mux, ring_clk through it)
 
    ======== ============================================================ ====================================
    Clock    Cells                                                        Sinks
    ======== ============================================================ ====================================
-   clk      235 cells, 65 of them delay stages: 75 BUFx12 LVT, 2 BUFx12  1 gate input (AND2x2 RVT A), 5
-            RVT, 1 BUFx12f SLVT, 1 BUFx16f SLVT, 70 BUFx4 LVT, 1 BUFx4   partition pins, 913 register clock
-            RVT, 3 BUFx4f SLVT, 5 BUFx6f SLVT, 5 BUFx8 LVT, 2            pins
-            CKINVDCx9p33 RVT, 69 ICGx8DC LVT, 1 ICGx8DC RVT
-   ring_clk 92 cells, 45 of them delay stages: 1 AO21x1 RVT, 34 BUFx12   5 partition pins, 123 register clock
-            LVT, 45 BUFx4 LVT, 1 BUFx6f LVT, 3 BUFx6f SLVT, 1 BUFx8 LVT, pins
-            4 ICGx8DC LVT, 1 INVx2 LVT, 1 INVx3 SLVT, 1 INVx5 LVT
+   clk      260 cells, 95 of them delay stages: 74 BUFx12 LVT, 2 BUFx12f 1 gate input (AND2x2 RVT A), 5
+            SLVT, 102 BUFx4 LVT, 3 BUFx4f SLVT, 1 BUFx6f LVT, 2 BUFx6f   partition pins, 913 register clock
+            SLVT, 4 BUFx8 LVT, 70 ICGx5 LVT, 2 INVx3 SLVT                pins
+   ring_clk 102 cells, 53 of them delay stages: 1 AO21x1 RVT, 32 BUFx12  5 partition pins, 123 register clock
+            LVT, 2 BUFx12 RVT, 53 BUFx4 LVT, 1 BUFx6f LVT, 4 BUFx6f      pins
+            SLVT, 1 BUFx8 LVT, 4 ICGx5 LVT, 2 INVx2 LVT, 1 INVx3 SLVT, 1
+            INVx4 SLVT
    ======== ============================================================ ====================================
 
-The tiles carry the deepest partition trees, and their branches take at
-most one delay stage. The link select's shallower tree is balanced by the
-longer branch, nine cells from the port on ``clk``. The stations that face
-a partition hang on that partition's branch, so the common part of the path
-cancels in hold at the boundary.
+The tiles carry the deepest partition trees, and their branches on ``clk``
+take at most two delay stages (u_tile1). The link select's shallower tree is
+balanced by the longer branch, ten cells from the port on ``clk`` with three
+delay stages. Over the top's whole clock network, 95 cells on ``clk`` and 53
+on ``ring_clk`` are delay stages (65 and 45 in clean_8). The stations that
+face a partition hang on that partition's branch, so the common part of the
+path cancels in hold at the boundary.
 
-Every net into a partition clock pin keeps the clock rule's double spacing
-(``CTS_NDR_*``) except two kinds. The nets from a delay stage beside the pin
-are 1.2 to 1.9 um long and on the default rule. The link select's branch
-net, ``u_link_select_clk_branch_net``, runs 30.7 um on the default rule from
-its branch buffer at x 143.7, y 6.8 um along the strip south of the
-partition to its ``clk`` pin, because that strip has no horizontal capacity
-for a wider rule (see Known limits). Its delay and its coupling at default
-spacing were extracted and timed in clean_8 and are part of the 292.3 ps
-branch at SS in the latency tables. The block's LEF obstructs every layer,
+Every net into a partition clock pin is either on the clock rule's double
+spacing (``CTS_NDR_*``) or a short stub on the default rule. The branch
+nets of u_tile0 and u_tile3 run on the clock rule from their branch buffers
+to the pin (52.3 and 34.4 um). Each of the other eight nets comes from a
+delay stage beside the pin and is 1.2 to 2.0 um long on the default rule.
+The link select's ``clk`` is now one of these, a 1.2 um stub from the last
+of its three delay stages. Its branch net, ``u_link_select_clk_branch_net``,
+keeps the clock rule (``CTS_NDR_11``) and routes 5.6 um, where in clean_8 it
+ran 30.7 um on the default rule to the pin. The stubs and their coupling at
+default spacing were extracted and timed in clean_10 and are part of the
+branch delays in the latency tables. The block's LEF obstructs every layer,
 so no wire of the chip runs beside it.
 
 Port budgets
@@ -325,8 +348,8 @@ Pins                         Dir Clock      Min/max ps Faces
 ``ring_rst_n``, shift        in  test clock -50/3400   top port
 ============================ === ========== ========== ==============
 
-In run clean_8 every budget held in every placed context, in func and in
-shift. The flat script's table of clean_8 gives the worst margin to the
+In run clean_10 every budget held in every placed context, in func and in
+shift. The flat script's table of clean_10 gives the worst margin to the
 minimum and to the maximum over every instance, bit and corner:
 
 .. code-block:: text
@@ -336,70 +359,70 @@ minimum and to the maximum over every instance, bit and corner:
    =============== ==================== ====== ====== ====== ====== ======
    Instance        Pins                 Dir    Mode   Budget Min    Max
    =============== ==================== ====== ====== ====== ====== ======
-   u_link_select   lookup_dest          inp    func      300    107    155
-   u_link_select   lookup_dest          inp    shift     300    107    155
-   u_link_select   lookup_ready         out    func      520     92     93
-   u_link_select   lookup_ready         out    shift     520     92     96
-   u_link_select   lookup_valid         inp    func      300    128    131
-   u_link_select   lookup_valid         inp    shift     300    128    131
-   u_link_select   result_bundle        out    func      300    116    270
-   u_link_select   result_bundle        out    shift     300    116    270
-   u_link_select   result_valid         out    func      300    132    245
-   u_link_select   result_valid         out    shift     300    132    245
-   u_link_select   ring_in_data         inp    func     1200    251    707
-   u_link_select   ring_in_data         inp    shift    1200    249    702
-   u_link_select   ring_in_first        inp    func     1200    261    781
-   u_link_select   ring_in_first        inp    shift    1200    259    777
-   u_link_select   ring_in_valid        inp    func     1200    259    786
-   u_link_select   ring_in_valid        inp    shift    1200    257    781
-   u_link_select   ring_out_data        out    func     1200    100   1058
-   u_link_select   ring_out_data        out    shift    1200    103   1063
-   u_link_select   ring_out_first       out    func     1200    107   1066
-   u_link_select   ring_out_first       out    shift    1200    110   1071
-   u_link_select   ring_out_valid       out    func     1200    121   1065
-   u_link_select   ring_out_valid       out    shift    1200    123   1070
-   u_link_select   ring_rst_n           inp    shift    3400    100    226
-   u_link_select   rst_n                inp    shift    3400     89    200
-   u_link_select   rx_cell              inp    func      300    106    147
-   u_link_select   rx_cell              inp    shift     300    106    147
-   u_link_select   rx_ready             out    func      300    151     88
-   u_link_select   rx_ready             out    shift     300    151     89
-   u_link_select   rx_valid             inp    func      300    137    118
-   u_link_select   rx_valid             inp    shift     300    137    118
-   u_link_select   scan_in              inp    func      550     37    165
-   u_link_select   scan_in              inp    shift    3300     37    212
-   u_link_select   scan_out             out    func      550     97    201
-   u_link_select   scan_out             out    shift    3300     97    254
-   u_tile*         depth_data           inp    func      590     13     54
-   u_tile*         depth_data           inp    shift     590     12     52
-   u_tile*         depth_ready          out    func      520     84     22
-   u_tile*         depth_ready          out    shift     520     84     24
-   u_tile*         depth_valid          inp    func      540     20      9
-   u_tile*         depth_valid          inp    shift     540     18      6
-   u_tile*         level_data           out    func      640     50    360
-   u_tile*         level_data           out    shift     640     50    360
-   u_tile*         level_ready          inp    func      420    109    113
-   u_tile*         level_ready          inp    shift     420    109    113
-   u_tile*         level_valid          out    func      690    107    265
-   u_tile*         level_valid          out    shift     690    107    265
-   u_tile*         ring_in_data         inp    func     1200    131    753
-   u_tile*         ring_in_data         inp    shift    1200    129    748
-   u_tile*         ring_in_first        inp    func     1200    160    803
-   u_tile*         ring_in_first        inp    shift    1200    157    798
-   u_tile*         ring_in_valid        inp    func     1200    138    815
-   u_tile*         ring_in_valid        inp    shift    1200    136    810
-   u_tile*         ring_out_data        out    func     1200    248    649
-   u_tile*         ring_out_data        out    shift    1200    250    654
-   u_tile*         ring_out_first       out    func     1200    246    680
-   u_tile*         ring_out_first       out    shift    1200    248    685
-   u_tile*         ring_out_valid       out    func     1200    251    686
-   u_tile*         ring_out_valid       out    shift    1200    253    691
-   u_tile*         ring_rst_n           inp    shift    3550    165    224
-   u_tile*         rst_n                inp    shift    3550    195    147
-   u_tile*         scan_in              inp    func      650     28    109
-   u_tile*         scan_in              inp    shift    3400     28    157
-   u_tile*         scan_out             out    func      770     63    153
-   u_tile*         scan_out             out    shift    3500     63    189
+   u_link_select   lookup_dest          inp    func      300    127    136
+   u_link_select   lookup_dest          inp    shift     300    127    136
+   u_link_select   lookup_ready         out    func      520     72    114
+   u_link_select   lookup_ready         out    shift     520     72    115
+   u_link_select   lookup_valid         inp    func      300    125    174
+   u_link_select   lookup_valid         inp    shift     300    125    174
+   u_link_select   result_bundle        out    func      300     97    275
+   u_link_select   result_bundle        out    shift     300     97    274
+   u_link_select   result_valid         out    func      300    111    246
+   u_link_select   result_valid         out    shift     300    111    246
+   u_link_select   ring_in_data         inp    func     1200    258    723
+   u_link_select   ring_in_data         inp    shift    1200    255    718
+   u_link_select   ring_in_first        inp    func     1200    259    787
+   u_link_select   ring_in_first        inp    shift    1200    257    782
+   u_link_select   ring_in_valid        inp    func     1200    255    795
+   u_link_select   ring_in_valid        inp    shift    1200    253    790
+   u_link_select   ring_out_data        out    func     1200     97   1052
+   u_link_select   ring_out_data        out    shift    1200    102   1057
+   u_link_select   ring_out_first       out    func     1200     99   1060
+   u_link_select   ring_out_first       out    shift    1200    103   1064
+   u_link_select   ring_out_valid       out    func     1200    119   1059
+   u_link_select   ring_out_valid       out    shift    1200    121   1064
+   u_link_select   ring_rst_n           inp    shift    3400    104    211
+   u_link_select   rst_n                inp    shift    3400    102    175
+   u_link_select   rx_cell              inp    func      300    125    112
+   u_link_select   rx_cell              inp    shift     300    125    112
+   u_link_select   rx_ready             out    func      300    131     95
+   u_link_select   rx_ready             out    shift     300    131     94
+   u_link_select   rx_valid             inp    func      300    129    163
+   u_link_select   rx_valid             inp    shift     300    129    163
+   u_link_select   scan_in              inp    func      550     50    136
+   u_link_select   scan_in              inp    shift    3300     50    185
+   u_link_select   scan_out             out    func      550     84    213
+   u_link_select   scan_out             out    shift    3300     84    264
+   u_tile*         depth_data           inp    func      590      5     54
+   u_tile*         depth_data           inp    shift     590      4     53
+   u_tile*         depth_ready          out    func      520     81     25
+   u_tile*         depth_ready          out    shift     520     81     26
+   u_tile*         depth_valid          inp    func      540     12     10
+   u_tile*         depth_valid          inp    shift     540     11      9
+   u_tile*         level_data           out    func      640     29    315
+   u_tile*         level_data           out    shift     640     29    315
+   u_tile*         level_ready          inp    func      420     95    167
+   u_tile*         level_ready          inp    shift     420     95    167
+   u_tile*         level_valid          out    func      690    119    269
+   u_tile*         level_valid          out    shift     690    119    268
+   u_tile*         ring_in_data         inp    func     1200    140    750
+   u_tile*         ring_in_data         inp    shift    1200    138    745
+   u_tile*         ring_in_first        inp    func     1200    142    800
+   u_tile*         ring_in_first        inp    shift    1200    139    795
+   u_tile*         ring_in_valid        inp    func     1200    138    801
+   u_tile*         ring_in_valid        inp    shift    1200    135    796
+   u_tile*         ring_out_data        out    func     1200    241    669
+   u_tile*         ring_out_data        out    shift    1200    243    674
+   u_tile*         ring_out_first       out    func     1200    262    674
+   u_tile*         ring_out_first       out    shift    1200    265    679
+   u_tile*         ring_out_valid       out    func     1200    258    682
+   u_tile*         ring_out_valid       out    shift    1200    260    687
+   u_tile*         ring_rst_n           inp    shift    3550    168    109
+   u_tile*         rst_n                inp    shift    3550    205     66
+   u_tile*         scan_in              inp    func      650     22     98
+   u_tile*         scan_in              inp    shift    3400     22    147
+   u_tile*         scan_out             out    func      770     54    146
+   u_tile*         scan_out             out    shift    3500     54    185
    =============== ==================== ====== ====== ====== ====== ======
 
 Flat timing
@@ -422,29 +445,31 @@ It judges setup and hold at SS and FF, annotation of every loaded net,
 unclocked registers, clock insertion and skew, and every partition budget in
 its placed contexts. TT is reported for information.
 
-Figures of clean_8, worst slack with the violating endpoints in brackets:
+Figures of clean_10, worst slack with the violating endpoints in brackets:
 
 ======= ====== ================= ================= =================
 Mode    Corner Setup ps          Hold ps           Budgets broken
 ======= ====== ================= ================= =================
-func    SS     +19.7             +22.9             0 of 986
-func    TT     +135.0            +11.0             not judged
-func    FF     +182.9            +3.8              0 of 986
-shift   SS     +356.6            +22.9             0 of 996
-shift   FF     +682.8            +3.8              0 of 996
-capture SS     +5,488.1          +22.9             not judged
-capture FF     +6,141.9          +3.8              not judged
+func    SS     +24.2 (0)         +11.0 (0)         0 of 986
+func    TT     +152.4 (0)        +11.1 (0)         not judged
+func    FF     +198.1 (0)        +5.0 (0)          0 of 986
+shift   SS     +254.2 (0)        +10.5 (0)         0 of 996
+shift   FF     +637.5 (0)        +5.0 (0)          0 of 996
+capture SS     +5,410.2 (0)      +10.5 (0)         not judged
+capture FF     +6,106.6 (0)      +5.0 (0)          not judged
 ======= ====== ================= ================= =================
 
-Each level alone in capture passes at both corners, at FF with +9.1 ps
-(fcu_tile), +4.1 ps (fcu_link_select) and +14.8 ps (fcu_top).
+Each level alone in capture passes at both corners, at FF with +10.0 ps
+(fcu_tile), +4.4 ps (fcu_link_select) and +14.7 ps (fcu_top).
 
-Worst paths of clean_8:
+Worst paths of clean_10:
 
 - Setup, func SS: the entry clock gate enable of lane 3 in every tile
-  (``u_tile3/gen_lane[3].u_lane.u_entry_gate.u_icg/ENA``, +19.7 ps).
-- Hold, func, shift and capture FF: the address of a weight RAM of the link
-  select (``u_link_select/u_bank2.u_ram/addr_in[0]``, +3.8 ps).
+  (``u_tile1/gen_lane[3].u_lane.u_entry_gate.u_icg/ENA``, +24.2 ps, and
+  +24.2 to +24.6 ps in the other tiles).
+- Hold, func, shift and capture FF: the scan input of a register in the
+  link select's register block, fed by the flop before it in its chain
+  (``u_link_select/u_registers.level_map[28]$_SDFF_PN0_/SI``, +5.0 ps).
 
 Clocks, resets and test
 -----------------------
@@ -490,7 +515,7 @@ not signed off. It must change at least one test clock period before the
 edge that uses it, which is the setup into the core domain that the flow
 repairs it for.
 
-Scan chains, from the stitched netlists of clean_8:
+Scan chains, from the stitched netlists of clean_10:
 
 ============= ======= ============== ========== ==================
 Instance      Chains  Domain in func Flops      Top ports
@@ -509,7 +534,7 @@ domain, and none ends on a synchronizer's first stage. In shift every chain
 shifts on ``clk``. A chain returns its input after exactly its length in
 cycles, inverted when the length is odd, because the scan flops have only an
 inverted output. The scan flush (tests/scan/flush.py) passed on the final
-netlists of every level of clean_8 with ``test_mode``, ``scan_en`` and
+netlists of every level of clean_10 with ``test_mode``, ``scan_en`` and
 both resets held high at 100 MHz.
 
 In capture one ``clk`` pulse clocks the core and ring flops of each instance,
@@ -521,7 +546,7 @@ flat script now times.
 Physical
 --------
 
-Outlines, pins and macros, read from the final databases of clean_8:
+Outlines, pins and macros, read from the final databases of clean_10:
 
 =============== ================ ================ ========================== ==============
 Level           Die um           Core um          Signal pins                Pin layers
@@ -531,16 +556,17 @@ fcu_tile        64.368 x 126.9   62.208 x 124.74  241: ``depth_*`` north,    M5
 fcu_link_select 101.52 x 90.18   99.36 x 88.02    133, all south             M5
 fcu_top         297.648 x 243.0  295.488 x 240.84 800: ``depth_*`` north     M7 north and
                                                   above their tile,          south, M6 east
-                                                  ``bcast_*`` east (y 65.7
+                                                  ``bcast_*`` east (y 52.6
                                                   to 117.9 um), the rest
                                                   south
 =============== ================ ================ ========================== ==============
 
 The top's south pins are grouped along x: the ring at 96.9 to 130.7 um,
 ``clk``, ``rst_n``, received cells, lookups and results at 132.9 to 158.6 um,
-and scan and ``test_mode`` at 166.8 to 212.8 um. The supply pins are the
-partitions' strap layers (M5 for fcu_tile, M6 for fcu_link_select) and the
-top's M9 mesh.
+and scan and ``test_mode`` at 166.8 to 212.8 um. u_link_select's ``clk``
+pin is at x 48.636 um on its south edge, which is x 146.7 um in the top.
+The supply pins are the partitions' strap layers (M5 for fcu_tile, M6 for
+fcu_link_select) and the top's M9 mesh.
 
 Macros, with their placement locations in um:
 
@@ -557,7 +583,7 @@ Macros, with their placement locations in um:
 The process monitor keep-out is 38 x 38 um (30 um and a 4 um halo) at x 15
 to 53 and y 25 to 63 um of the top. It has a placement blockage, routing
 obstructions on M1 to M6 and no rows, so only M7 and above cross it. The
-targets script found no cell and no wire below M7 there in clean_8.
+targets script found no cell and no wire below M7 there in clean_10.
 
 Routing layers are M1 to M5 in fcu_tile, M1 to M6 in fcu_link_select and M1
 to M7 at the top, with M8 and M9 for power only. Clock nets use M4 and M5,
@@ -579,47 +605,52 @@ Power grid:
   points are generated by signoff/bump_sources.py.
 
 Static drop, from sign-off ir of each level and the targets script in
-clean_8, against 0.7 V. The RAMs are assumed at
-1.5 mW for each fakeram7_64x28 and 4 mW for each fakeram_256x64, on the
-sign-off workload (20.4 mW a tile, 29.8 mW for u_link_select and 112.8 mW for the whole top),
+clean_10, against 0.7 V. The RAMs are assumed at 1.5 mW for each
+fakeram7_64x28 and 4 mW for each fakeram_256x64, on the sign-off workload
+(19.7 mW a tile, 29.4 mW for u_link_select and 109.5 mW for the whole top),
 so every figure is an estimate.
 
 ============================= ====================== ====================== =====
 Level                         VDD                    VSS                    Limit
 ============================= ====================== ====================== =====
 fcu_tile alone                0.418%                 0.358%                 0.5%
-fcu_link_select alone         0.407%                 0.429%                 0.5%
-fcu_top alone                 2.086%                 2.306%                 2.5%
-Summed over the worst         2.493% (u_link_select) 2.735% (u_link_select) 3%
+fcu_link_select alone         0.405%                 0.427%                 0.5%
+fcu_top alone                 2.051%                 2.267%                 2.5%
+Summed over the worst         2.457% (u_link_select) 2.695% (u_link_select) 3%
 instance
 ============================= ====================== ====================== =====
 
 Known limits
 ------------
 
-The sign-off pending list has no open row since clean_7, and had none in clean_8.
+The sign-off pending list has no open row in release 1.2 (clean_10).
 
 The known weaknesses that the project overview lists, in the same words:
 
 - The clock balance's incremental routes at the top may leave cells over
   capacity in the channel under the tiles. The flow reports the count and
-  leaves them to the detailed router; clean_5 to clean_8 left none.
+  leaves them to the detailed router; clean_5 to clean_10 left none.
 - The top's floorplan leaves no horizontal capacity where u_link_select's
-  ``clk``, ``scan_in[0]``, ``scan_en`` and ``scan_out[0]`` pins meet. The partition
-  blocks every horizontal layer along its south edge, so the global route
-  cells of the strip below it at x 115 to 121 um and y 10.3 to 13.1 um have
-  none, and those four nets all enter them (runs/closure_round6.rst). With
-  the partition's clock branch net on the clock rule's double spacing, the
-  first global route of clean_6 spent its 30 extra rounds there, dropped
-  the rule and then stopped (GRT-0183). The cause is the pin placement, not
-  the router. That net, ``u_link_select_clk_branch_net``, therefore routes on
-  the default rule, 30.7 um from its branch buffer to the pin in clean_8.
-  Of the nets into partition clock pins it is the only long one on the
-  default rule. The others on it are 1 to 2 um stubs from a delay stage
-  beside the pin. The global route then needs 10 extra
-  rounds, but the margin stays thin. Placing the clock pin with room and
-  spreading the scan pins along the edge would remove the cause. That fix
-  is not in this release.
+  ``scan_in[0]``, ``scan_en`` and ``scan_out[0]`` pins meet, at x 118 um.
+  The partition blocks every horizontal layer along its south edge. In the
+  global route row inside that edge (y 10.83 to 11.40 um) every layer is
+  full at these pins, and in the row below it (y 10.26 to 10.83 um) only the
+  horizontal layers have room, with 42 of 105 tracks used on M2, 70 of 84 on
+  M4 and 49 of 56 on M6 (``make pin-gcells``, clean_10). Up to release 1.1
+  the partition's ``clk`` pin stood there too. With its branch net on the
+  clock rule, the first global route of clean_6 spent its 30 extra rounds in
+  that strip, dropped the rule and then stopped (GRT-0183,
+  runs/closure_round6.rst), so in clean_8 the net routed 30.7 um on the
+  default rule. The cause was the pin placement, which release 1.2 fixes.
+  The floorplan script places ``clk`` between the M5 strap pairs nearest the
+  middle of the south edge, with no other pin within 2 um (x 146.7 um in the
+  top, where the row below the edge has 42 of 105 tracks used on M2 and 77
+  of 84 on M4), and the top's global route relaxes only nets named ``*_branch_net_regs``.
+  In clean_10 ``u_link_select_clk_branch_net`` keeps ``CTS_NDR_11`` and
+  routes 5.6 um, and the global route needed 10 extra rounds, as in
+  clean_8, without dropping a rule. The three scan nets still meet in the
+  strip on the default rule. Spreading the scan pins along the edge would
+  give them room, and that is not in this release.
 - The ECO keeps capture hold through a hold buffer by taking the loss that
   the flow's own mode reads off the capture figure of the routed database.
   This assumes that a step costs every path through the buffer the same.
@@ -671,10 +702,11 @@ Hand-off views
 one folder for each level, after ``make layout``. SPEF and SDC are written
 by flow/write_handoff_timing.py from the final database, and
 ``build/handoff/work`` keeps the session logs. None of the views is
-committed. On clean_8's databases it ran in 2 minutes at 4 threads, built
-nothing again, and wrote these 18 files for each LEVEL of fcu_tile,
-fcu_link_select and fcu_top, 54 in all, with every SPEF and SDC reported
-PASS (36 files):
+committed. On clean_10's databases it ran from 08:34 to 08:38 UTC at 4
+threads, built nothing again, and reported every SPEF and SDC PASS (36
+files).
+It writes these 18 files for each LEVEL of fcu_tile, fcu_link_select and
+fcu_top, 54 in all:
 
 ============= ================================================================
 View          Files
@@ -712,7 +744,7 @@ Liberty (``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``):
 - Every arc that passes an SRAM rests on its typical-only view, so every
   figure of the views is an estimate.
 - ``make handoff`` fails a level whose three views do not time the same
-  pins. On the databases of clean_8 it passed for every level.
+  pins. On the databases of clean_10 it passed for every level.
 
 Netlist (``LEVEL.v``):
 
