@@ -5,9 +5,11 @@ We split the clock power of every level of release 1.1 by part, to find
 what the clock network spends its power on before changing it, tried the
 largest part's cause in a scratch run (exp_1), and then built release 1.2
 with that change and with u_link_select's clock pin moved. The release 1.1
-figures come from run clean_8 (commit cbb641d), the release 1.2 figures
-from run clean_9 (runs/release.rst). All are at TT on the sign-off
-workload and rest on the typical-only SRAM views, so they are estimates.
+figures come from run clean_8 (commit cbb641d). The first release 1.2
+candidate, run clean_9, missed one partition budget in flat timing, and run
+clean_10 repeated it with the station placement fixed (runs/release.rst).
+All power figures are at TT on the sign-off workload and rest on the
+typical-only SRAM views, so they are estimates.
 
 Method
 ------
@@ -411,15 +413,78 @@ lost 6 ps of its 510 ps of slack. exp_2's top was then taken through the
 clock tree and global route, which needed 10 extra rounds and left no cell
 over capacity after the balance (target 536.6 ps, branches at 524.3 to
 556.6 ps), and was stopped during detailed routing. The change is
-committed after clean_9's record. It needs a new top layout and a clean run, which exp_2 did not do,
-and the miss stays listed in signoff/pending until then.
+committed after clean_9's record, as f3a5494.
+
+The station fix in a full run
+-----------------------------
+
+Run clean_10 built commit 735ef06, which holds the station change, with
+``make -j2 layout NUM_CORES=6`` in a fresh clone with an empty ``build/``,
+from 04:05 to 06:29 UTC on 2026-12-28. The tile and the link select came
+out exactly as in clean_9 (the same layout pictures byte for byte and the
+same record figures), since nothing of theirs changed. The top's placement
+moved the same cells as exp_2:
+
+.. code-block:: text
+
+   u_level_station0: 1 cells between it and u_tile0 moved beside the pins
+   u_level_station1: 2 cells between it and u_tile1 moved beside the pins
+   u_level_station2: 1 cells between it and u_tile2 moved beside the pins
+   u_level_station3: 1 cells between it and u_tile3 moved beside the pins
+   Clock target 536.6 ps
+   Branch arrivals at SS on global routes: 524.3 to 556.6 ps, target 536.6 ps
+
+The flat timing script then passed every partition budget in every placed
+context. The worst margin of ``level_ready`` to its 420 ps maximum, over
+the four tiles, SS and FF, is now 167 ps (clean_9: 6.3 ps over, clean_8:
+113 ps), and u_tile1's latest arrival there is about 253 ps at SS. The
+clock power is unchanged by the fix (1.160 against 1.161 mW at the top).
+
+Before and after, release 1.1 (clean_8) against the first candidate
+(clean_9) and release 1.2 (clean_10):
+
+=============================== ========== ========== ========== ==========
+Figure                          clean_8    clean_9    clean_10   Level
+=============================== ========== ========== ========== ==========
+clock_power_mw                  2.186      1.506      1.506      fcu_tile
+clock_power_mw                  1.444      0.996      0.996      fcu_link_select
+clock_power_mw                  1.289      1.161      1.160      fcu_top
+Hierarchy clock power, mW       11.477     8.181      8.180      all
+power_mw                        20.386     19.704     19.704     fcu_tile
+power_mw                        29.827     29.377     29.377     fcu_link_select
+power_mw                        112.849    109.549    109.549    fcu_top
+Clock latency, ps               223.4      241.1      241.1      fcu_tile
+Clock latency, ps               168.4      157.4      157.4      fcu_link_select
+Clock latency, ps               433.7      478.4      478.2      fcu_top
+Clock skew, ps                  46.9       50.5       50.5       fcu_tile
+Clock skew, ps                  14.2       16.3       16.3       fcu_link_select
+Clock skew, ps                  74.0       67.9       82.1       fcu_top
+Hold slack, ps                  +9.1       +10.0      +10.0      fcu_tile
+Hold slack, ps                  +4.1       +4.4       +4.4       fcu_link_select
+Hold slack, ps                  +15.0      +9.3       +12.7      fcu_top
+Setup slack, ps                 +14.7      +15.3      +15.3      fcu_tile
+Setup slack, ps                 +94.0      +110.2     +110.2     fcu_link_select
+Setup slack, ps                 +43.5      +32.5      +41.4      fcu_top
+Flat insertion at SS, ps        484.2      529.9      527.1      flat
+Flat insertion at TT, ps        364.6      402.0      399.1      flat
+Flat insertion at FF, ps        298.0      329.0      326.2      flat
+Flat skew at SS, ps             85.7       94.3       90.6       flat
+Flat skew at TT, ps             72.1       75.3       71.7       flat
+Flat skew at FF, ps             65.3       65.3       64.7       flat
+Flat hold at FF, ps             +3.8       +5.0       +5.0       flat
+Flat setup at SS, ps            +19.7      +24.1      +24.2      flat
+Budgets broken in context       0          1          0          flat
+=============================== ========== ========== ========== ==========
+
+The level figures are those of each level's sign-off run. The top's own
+skew rose by 14.2 ps, and we have not traced which registers moved it. The
+hierarchy's skew, which the limit applies to, fell to 90.6 ps at SS, 9.4 ps
+under the limit.
 
 Not run
 -------
 
-clean_9 is not one ``make signoff`` from an empty ``build/``: its layouts
-were built by ``make layout`` of 55dd71d, and ``make signoff`` of 369c287
-reused them, since no build input differs between the two commits. Release
-1.2 therefore waits for a clean run with the station fix. ``make handoff``
-was not run on clean_9, and the integration notes still describe release
-1.1.
+The tree above the gates was not resized for their smaller load, and the
+balance target was not lowered. Both would take back part of the top's
+delay stages, which grew from 110 in clean_8 to 148 in clean_10 (95 on
+``clk`` and 53 on ``ring_clk``, ``make branches``).

@@ -113,6 +113,10 @@ clean_9            55dd71d fcu_link_select  signoff run +110.2 func  0          
 clean_9            55dd71d fcu_top          signoff run +32.5 func   0            +9.3       0 (GRT)  0     903
 clean_9 flat       55dd71d every level      flat timing +24.1 func   0            +5.0       n/a      n/a   n/a
 exp_2              f3a5494 fcu_top          placed      not read     not read     not read   0.0999   n/a   42,788
+clean_10           735ef06 fcu_tile         signoff run +15.3 func   0            +10.0      0 (GRT)  0     3,753
+clean_10           735ef06 fcu_link_select  signoff run +110.2 func  0            +4.4       0 (GRT)  0     1,733
+clean_10           735ef06 fcu_top          signoff run +41.4 func   0            +12.7      0 (GRT)  0     910
+clean_10 flat      735ef06 every level      flat timing +24.2 func   0            +5.0       n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:
@@ -133,7 +137,7 @@ Records:
 - Closure round 5: the top's channel, the ECO's hold bound, scan outputs, hold buffer surplus (closure_round5.rst)
 - Closure round 6: capture hold through the ECO, slew at the partition pins, the link select's clock pin (closure_round6.rst)
 - Closure round 7: the tiles' rst_n budget in shift, and the signed-off run clean_7 (closure_round7.rst)
-- Clock power of release 1.1 by part, from clean_8, a first candidate at every level, exp_1, and the release 1.2 candidate clean_9 with its clock branch and budget miss (clock_power.rst)
+- Clock power of release 1.1 by part, from clean_8, a first candidate at every level, exp_1, the release 1.2 candidate clean_9 with its clock branch and budget miss, and release 1.2, clean_10 (clock_power.rst, release.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the
