@@ -11,58 +11,54 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 <img src="doc/images/fcu_top_final.png" width="480" alt="fcu_top after routing: four tiles along the north edge with their level stations in the channel below, the link-selection partition at south centre, the keep-out in the south-west">
 
-**Status: release 1.1 is signed off; this commit is not.** Commit 55dd71d
-sizes every clock gate to ICGx5 and moves u_link_select's clock pin, for
-release 1.2. Its run clean_9 gave SIGNOFF PASS at every level and cut the
-hierarchy's clock power from 11.477 to 8.181 mW (28.7%), but flat timing
-fails one partition budget in context, u_tile1's `level_ready`, by 6.3 ps
-(runs/release.rst, runs/clock_power.rst), so it is not signed off and the
-miss stands in `signoff/pending`. Commit f3a5494 then changed the top's
-station placement to remove that miss, and no layout past global routing
-has run with it. The figures below are those of release 1.1 unless a row
-names clean_9.
+**Status: release 1.2 is signed off.** Release 1.2 is commit 050deb6. It
+sizes every clock gate to ICGx5, places u_link_select's clock pin with room
+so that its branch keeps the clock rule, and places the cells between each
+level station and its tile's pins beside the pins. Run clean_10 built every
+level of it from synthesis to GDS, ECOs included, with `make -j2 layout
+NUM_CORES=6` of commit 735ef06 in a clean clone with an empty `build/` and
+the specification's locked limits beside it (04:05 to 06:29 UTC on
+2026-12-28). Commit 050deb6 renews the run record from those layouts and
+empties the pending list, and changes no build input. `make -j2 signoff
+NUM_CORES=6` of 050deb6 in the same clone found every layout current and
+gave SIGNOFF PASS at fcu_tile (29 checks), fcu_link_select (29 checks) and
+fcu_top (30 checks), with `lock` judged at every level and every one of the
+project's own checks passing, and exited 0. `signoff run --release` then
+gave SIGNOFF PASS at all three levels on clean_10's databases
+(runs/release.rst). The hierarchy's clock power fell from 11.477 mW in
+release 1.1 to 8.180 mW (runs/clock_power.rst).
 
-Release 1.1 is commit cbb641d. Run
-clean_8, one `make -j2 signoff NUM_CORES=6` of that commit from a clean
-clone with an empty `build/` and the specification's locked limits beside
-it, from 17:04 to 19:38 UTC on 2026-12-27, built every level from
-synthesis to GDS, ECOs included. It gave SIGNOFF PASS at fcu_tile (29
-checks), fcu_link_select (29 checks) and fcu_top (30 checks), with `lock`
-judged at every level, and `make signoff` exited 0. `signoff run --release`
-then gave SIGNOFF PASS at all three levels on clean_8's databases
-(runs/release.rst). Release 1.0 (commit 20f9d23, run clean_2) was not
-signed off.
+The project's own checks are flat timing in func, shift and capture at SS
+and FF, with insertion, skew and every partition budget in every placed
+context; capture timing of every level alone; the physical targets (hold
+buffers, SLVT share, utilization, keep-out, channels, pin sides, the summed
+drop and the summed clock power); the scan flush of every chain (16, 16 and
+88 chains at the three levels); and the four-state reset check. `make
+handoff` then built every hand-off view from clean_10's final databases.
 
-Every one of the project's own checks passed in the same run: flat timing
-in func, shift and capture at SS and FF, with insertion, skew and every
-partition budget in every placed context; capture timing of every level
-alone; the physical targets (hold buffers, SLVT share, utilization,
-keep-out, channels, pin sides and the summed drop); the scan flush of every
-chain (16, 16 and 88 chains at the three levels); and the four-state reset
-check. `make handoff` then built every hand-off view from clean_8's final
-databases.
-
-clean_8 repeats the layouts of clean_7 (commit 4e6cfec), whose constraints,
-flow and RTL are those of release 1.1, with the same figures at every
-level. Every timing figure is an estimate, since the SRAM views are typical
-only, and every drop figure rests on the assumed RAM power. The pictures in
-doc/images are clean_7's layouts, which clean_8 drew again byte for byte.
+Release 1.1 is commit cbb641d (run clean_8, one `make signoff` from a clean
+clone) and stays buildable from that commit. Release 1.0 (commit 20f9d23,
+run clean_2) was not signed off. The figures below are those of release 1.2
+from clean_10, with release 1.1's beside them where they changed. Every
+timing figure is an estimate, since the SRAM views are typical only, and
+every drop figure rests on the assumed RAM power. The pictures in
+doc/images are clean_10's layouts.
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +14.7 ps, hold +9.1 ps; fcu_link_select +94.0 and +4.1 ps; fcu_top +43.5 and +15.0 ps. Flat: setup +19.7 ps at SS in func, hold +3.8 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +9.1 ps, fcu_link_select +4.1 ps, fcu_top +14.8 ps | clean_8 |
-| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 484.2 ps at SS, 364.6 ps at TT, 298.0 ps at FF | clean_8 flat |
-| Skew across the hierarchy | 100 ps | 85.7 ps at SS, 72.1 ps at TT, 65.3 ps at FF | clean_8 flat |
-| Hold buffers | under 8% of cell area | 3.55% of the design's cell area; fcu_tile 3.02%, fcu_link_select 6.55%, fcu_top 6.66% | clean_8 targets |
-| SLVT cells | at most 25% | 5.71% of cells (fcu_tile 5.31%, fcu_link_select 8.94%, fcu_top 6.82%) | clean_8 targets |
-| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.429% (VSS), fcu_top 2.306% (VSS); summed 2.735% on VSS and 2.493% on VDD, both over u_link_select | clean_8 |
+| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.3 ps, hold +10.0 ps; fcu_link_select +110.2 and +4.4 ps; fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps at SS in func, hold +5.0 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +10.0 ps, fcu_link_select +4.4 ps, fcu_top +14.7 ps | clean_10 |
+| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 527.1 ps at SS, 399.1 ps at TT, 326.2 ps at FF (release 1.1: 484.2 ps at SS) | clean_10 flat |
+| Skew across the hierarchy | 100 ps | 90.6 ps at SS, 71.7 ps at TT, 64.7 ps at FF (release 1.1: 85.7 ps at SS) | clean_10 flat |
+| Hold buffers | under 8% of cell area | 3.27% of the design's cell area; fcu_tile 2.77%, fcu_link_select 5.89%, fcu_top 6.48% | clean_10 targets |
+| SLVT cells | at most 25% | 5.72% of cells (fcu_tile 5.31%, fcu_link_select 9.22%, fcu_top 6.63%) | clean_10 targets |
+| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.427% (VSS), fcu_top 2.267% (VSS); summed 2.695% on VSS and 2.457% on VDD, both over u_link_select | clean_10 |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload |
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload |
-| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 11.477 mW in release 1.1 (clean_8); 8.181 mW in clean_9, at TT on the sign-off workload (estimate) | clean_8, clean_9 targets |
-| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +94.0 ps | clean_8 |
+| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.180 mW, 28.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_10 targets |
+| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +110.2 ps | clean_10 |
 
 ## Levels
 
@@ -73,9 +69,9 @@ and the top come out well below, and the tile above. LANES = 2 would give
 
 | Level | Instances | Macros | Cells at synthesis | Routed |
 |---|---|---|---|---|
-| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 54.6% of a 62.2 x 124.7 um core, 3,886.2 um2 of standard cells (clean_8) |
-| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 52.9% of a 99.4 x 88.0 um core, 1,819.6 um2 of standard cells (clean_8) |
-| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um, 5,996 cells and 904.3 um2 of standard cells, 126,554 cells over all levels (clean_8) |
+| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 52.9% of a 62.2 x 124.7 um core, 3,753.4 um2 of standard cells (clean_10) |
+| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 51.9% of a 99.4 x 88.0 um core, 1,733.1 um2 of standard cells (clean_10) |
+| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um, 6,211 cells and 910.1 um2 of standard cells, 126,066 cells over all levels (clean_10) |
 
 ## Building and checking
 
@@ -127,37 +123,25 @@ pins the benches to 3 threads each and the early syntheses to 2.
 
 ## Open items
 
-`signoff/pending` has one row, `flat_budgets`. In clean_9 the input
-`level_ready` of u_tile1 arrives at up to 426.3 ps at SS against the tile's
-420 ps budget. An inverter between u_level_station1's `in_ready` register
-and the tile pin lies outside the station, so the station placement does
-not move it, and the placer left it 115 um east beside the packer. The
-station placement now moves such cells beside the tile pin, which took the
-placed arrival at that pin from 297.3 to 188.9 ps (exp_2, placement only).
-This commit's flow therefore differs from clean_9's in the top's placement,
-and release 1.2 needs a new top layout and another clean run.
-
-The clock power work is in runs/clock_power.rst: release 1.1's clock power
-split by part (most of it was the load of ICGx8DC's clock pin on the tree),
-the scratch run exp_1, and clean_9, whose tree cells at the top grew with a
-balance target 37 ps later than in clean_8. clean_9's flat skew, 94.3 ps at
-SS, leaves 5.7 ps under the limit.
+`signoff/pending` is empty: every level says SIGNOFF PASS and every one of
+the project's checks passes in clean_10. The clock power work, from release
+1.1's breakdown to release 1.2, is in runs/clock_power.rst. The top's own
+delay stages grew from 110 in release 1.1 to 148, because the balance
+target rose with the tiles' slower ICGx5 gates, and resizing the tree above
+the gates was not tried.
 
 The design's known weaknesses:
 
 - The clock balance's incremental routes at the top may leave cells over
   capacity in the channel under the tiles. The flow reports the count and
-  leaves them to the detailed router; clean_5 to clean_9 left none.
+  leaves them to the detailed router; clean_5 to clean_10 left none.
 - The strip south of u_link_select has no horizontal capacity in the
   global route row inside the partition's edge, so each net to a south pin
-  of the partition reaches it from the row below. In release 1.1 the
-  partition's `clk` pin stood among `scan_in[0]`, `scan_en` and
-  `scan_out[0]`, and its branch net ran 30.7 um on the default rule
-  (runs/closure_round6.rst). Commit 55dd71d places `clk` at x 146.7 um of
-  the top with no other pin within 2 um. In clean_9 its branch net keeps
-  the clock rule (5.8 um routed) and no horizontal layer is full in the
-  cells round the pins (runs/clock_power.rst). The three scan nets still
-  meet at x 118 um on the default rule.
+  of the partition reaches it from the row below. Release 1.2 places `clk`
+  at x 146.7 um of the top with no other pin within 2 um, and its branch
+  net keeps the clock rule (5.6 um routed in clean_10). The scan pins were
+  not spread, so `scan_in[0]`, `scan_en` and `scan_out[0]` still meet at x
+  118 um, on the default rule.
 - The ECO keeps capture hold through a hold buffer by taking the loss that
   the flow's own mode reads off the capture figure of the routed database.
   This assumes that a step costs every path through the buffer the same.
