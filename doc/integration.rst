@@ -27,7 +27,7 @@ NUM_CORES=6`` of 050deb6 in the same clone found every layout current and
 ran sign-off and the project's own checks. Every level gave SIGNOFF PASS,
 and every check of the project's own passed (runs/release.rst).
 ``signoff run --release`` then gave SIGNOFF PASS at every level on
-clean_10's databases. VERIFY
+clean_10's databases.
 
 Every figure below comes from clean_10: the latency tables and the branch
 structure, the hierarchy's insertion and skew, the budget margins in

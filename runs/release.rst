@@ -1,8 +1,126 @@
 Releases
 ========
 
-Release 1.2 candidate: not signed off
--------------------------------------
+Release 1.2: signed off
+-----------------------
+
+Release 1.2 is commit 050deb6. It sizes every clock gate to ICGx5, places
+u_link_select's clock pin with room and keeps its branch on the clock rule,
+and places the cells between each level station and its tile's pins beside
+the pins (runs/clock_power.rst). It was built by run clean_10 in a fresh
+clone with an empty ``build/`` and the specification's locked limits beside
+the clone, so that sign-off judged ``lock`` at every level:
+
+- ``make -j2 layout NUM_CORES=6`` of commit 735ef06 built every level from
+  synthesis to GDS, ECOs included, from 04:05 to 06:29 UTC on 2026-12-28.
+- ``signoff run --record`` on each level renewed runs/signoff.csv. The
+  partitions' figures came out unchanged, and the top's moved with its new
+  placement (cell area 903.0 to 910.1 um2, setup +32.5 to +41.4 ps, hold
+  +9.3 to +12.7 ps). The flat script, run on the record runs' folders,
+  passed every check. The renewed record, with the pending list emptied,
+  is commit 050deb6, which changes no build input.
+- ``make -j2 signoff NUM_CORES=6`` of 050deb6 in the same clone found every
+  stage current by the content of its inputs, and ran sign-off and the
+  project's checks from 07:16:19 to 08:33:14. It exited 0.
+
+Release 1.2 is therefore not one ``make signoff`` from an empty ``build/``,
+as release 1.1 was. Its layouts come from a ``make layout`` of a commit with
+the same build inputs, from an empty ``build/``.
+
+``signoff run --release`` then ran on clean_10's databases at every level,
+each with its own ``--out`` (``build/release/LEVEL``), once the levels'
+own sign-off in ``make signoff`` had passed. The three ran side by side
+with the project's checks of the same run:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcu_link_select: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+================ ========================================== ===================
+Level            Run times (UTC)                             Checks
+================ ========================================== ===================
+fcu_link_select  08:06:55 to 08:22:01                       29 passed
+fcu_tile         08:06:55 to 08:28:59                       29 passed
+fcu_top          08:06:52 to 08:45:30                       30 passed
+================ ========================================== ===================
+
+The not applicable checks are those of release 1.1, with the same reasons.
+The partitions had also passed ``--release`` on the same layouts at
+735ef06, before the record was renewed.
+
+``make signoff`` without ``--release`` gave the same verdicts (29, 29 and 30
+checks passed), with ``lock`` passing at every level (3 of 3 items) and the
+record check comparing every figure with runs/signoff.csv. The project's
+own checks, in the same run:
+
+.. code-block:: text
+
+   FLAT PASS (0 failed)
+   PASS setup func SS: worst 24.2 ps, TNS 0.0 ps, 0 violating endpoints
+   PASS clock func SS: insertion 527.1 ps, skew 90.6 ps over 17984 pins
+   PASS budgets func SS: 986 pin contexts within budget
+   PASS hold func FF: worst 5.0 ps, TNS 0.0 ps, 0 violating endpoints
+   PASS budgets shift SS: 996 pin contexts within budget
+   PASS hold capture FF: worst 5.0 ps, TNS 0.0 ps, 0 violating endpoints
+   PASS hold buffers design: 577.0 of 17656.7 um2 (3.27%)
+   PASS SLVT share design: 7210 of 126066 cells (5.72%)
+   PASS static drop VDD: worst 17.20 mV (2.457%) over u_link_select, limit 3% of 0.7 V (estimate)
+   PASS static drop VSS: worst 18.86 mV (2.695%) over u_link_select, limit 3% of 0.7 V (estimate)
+   PASS clock power: 8.180 mW = 4 x fcu_tile 1.506 + 1 x fcu_link_select 0.996 + 1 x fcu_top 1.160 mW at TT on the sign-off workload, limit 9.75 mW (estimate)
+   targets: pass
+   PASS fcu_tile: 16 chains of 100 to 247 flops (3804 in all) return a 510-bit pattern after exactly their length
+   PASS fcu_link_select: 16 chains of 100 to 149 flops (2335 in all) return a 314-bit pattern after exactly their length
+   PASS fcu_top: 88 chains of 100 to 247 flops (18587 in all) return a 510-bit pattern after exactly their length
+   PASS fcu_top: every control output known for 400 cycles after reset, last ready rose in cycle 251
+   PASS fcu_tile: every control output known for 400 cycles after reset, last ready rose in cycle 58
+   PASS fcu_link_select: every control output known for 400 cycles after reset, last ready rose in cycle 250
+   xcheck: 3 passed, 0 failed
+   project checks passed
+
+Release 1.1 against release 1.2, at TT on the sign-off workload for power
+and from the flat script for insertion, skew and the flat slacks. Every
+figure rests on the typical-only SRAM views, so all are estimates.
+
+=============================== ============ ============ =================
+Figure                          1.1 clean_8  1.2 clean_10 Level
+=============================== ============ ============ =================
+clock_power_mw                  2.186        1.506        fcu_tile
+clock_power_mw                  1.444        0.996        fcu_link_select
+clock_power_mw                  1.289        1.160        fcu_top
+Hierarchy clock power, mW       11.477       8.180        4 tiles, link, top
+power_mw                        20.386       19.704       fcu_tile
+power_mw                        29.827       29.377       fcu_link_select
+power_mw                        112.849      109.549      fcu_top
+Insertion at SS/TT/FF, ps       484.2/364.6/ 527.1/399.1/ flat
+                                298.0        326.2
+Skew at SS/TT/FF, ps            85.7/72.1/   90.6/71.7/   flat
+                                65.3         64.7
+Hold slack, ps                  +9.1         +10.0        fcu_tile
+Hold slack, ps                  +4.1         +4.4         fcu_link_select
+Hold slack, ps                  +15.0        +12.7        fcu_top
+Flat hold at FF, ps             +3.8         +5.0         flat
+Setup slack, ps                 +14.7        +15.3        fcu_tile
+Setup slack, ps                 +94.0        +110.2       fcu_link_select
+Setup slack, ps                 +43.5        +41.4        fcu_top
+Flat setup at SS, ps            +19.7        +24.2        flat
+=============================== ============ ============ =================
+
+The clock power over the hierarchy fell by 28.7%, against the 15% asked.
+Insertion rose by 42.9 ps at SS and stays 67.9 ps under the 595 ps limit,
+and the skew rose by 4.9 ps and stays 9.4 ps under the 100 ps limit.
+
+``make handoff`` then ran in the same clone on clean_10's databases from
+08:34:05 to 08:37:39 at 4 threads, without rebuilding anything. It wrote
+the 18 views of every level, 54 files, with every SPEF and SDC reported
+PASS (36 files), and exited 0. ``make branches``, ``make pin-gcells`` and
+``make clock-power`` then wrote the branch structure, the pin strip's usage
+and the clock power by part from the same build for the integration notes
+and runs/clock_power.rst.
+
+Release 1.2 candidate clean_9: not signed off
+---------------------------------------------
 
 Run clean_9 built commit 55dd71d, which sizes every clock gate to ICGx5 and
 moves u_link_select's clock pin (runs/clock_power.rst), with one ``make -j2
@@ -35,7 +153,7 @@ fcu_tile (29 checks, 02:10 to 02:21), fcu_link_select (29 checks, 02:10 to
 The candidate is not a release: flat timing fails one partition budget in
 context, 6.3 ps over, for a placement cause that runs/clock_power.rst
 gives. The miss is listed in signoff/pending. Release 1.1 stays the signed
-off release.
+off release until release 1.2.
 
 Release 1.1: signed off
 -----------------------
