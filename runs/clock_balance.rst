@@ -1,0 +1,135 @@
+Clock balance of release 1.2: causes
+====================================
+
+Release 1.2 meets the specification's skew and insertion limits, but its
+hierarchy clock is balanced by delaying every branch to the latest one. This
+record takes run clean_10 (commit 050deb6, the release 1.2 build) apart to
+find what sets the latest and the earliest arrivals, before the tree is
+changed. No layout was run for it. Every figure rests on the typical-only
+SRAM views and is an estimate.
+
+Method
+------
+
+- Branch paths: the flat timing session of clean_10 at SS in func (the
+  session file that tests/flat/run.py wrote, with its libraries, netlists
+  and SPEF) was loaded in ``sta`` with 4 threads, and ``report_checks
+  -format full_clock_expanded`` was run to one register of each partition.
+  The tables give the capture clock path, which takes the early arrivals.
+- Tile clock pins by kind: tests/flat/tile_sinks.tcl walks every clock pin
+  of the tile's final database back to its port and counts the clock gates
+  on the way. tests/flat/tile_sinks.py joins that with the sink arrivals of
+  the flat session (midway between early and late) and subtracts the
+  arrival at the tile's root buffer, which gives each pin's own insertion
+  inside the tile.
+- Placement of the branch buffers: their locations in the top's
+  4_1_cts.odb and the instances round them in 3_place.odb.
+
+The top's own skew rising from 67.9 ps (clean_9) to 82.1 ps (clean_10) was
+not traced here, since clean_9's databases were not read.
+
+Arrivals in the flat timing
+---------------------------
+
+Sink arrivals at SS in func over all 17,984 clock pins (midway values, ps):
+
+============= ====== ====== ====== ======
+Instance      Pins   Min    Mean   Max
+============= ====== ====== ====== ======
+top           913    448.2  475.8  494.6
+u_link_select 2,239  454.4  461.8  477.7
+u_tile0       3,708  436.5  460.4  486.9
+u_tile1       3,708  445.0  469.0  495.5
+u_tile2       3,708  462.8  486.8  513.2
+u_tile3       3,708  476.7  500.6  527.1
+============= ====== ====== ====== ======
+
+The hierarchy skew of 90.6 ps runs from u_tile0's earliest register to
+u_tile3's latest. Each tile spreads by about 50 ps, and the four tiles are
+offset from each other by 40 ps.
+
+The tile branches
+-----------------
+
+Every branch shares the port buffers and the first two levels that the tree
+builder made (arrival 145 ps at the outputs of ``clkbuf_1_0_0_clk``, west,
+and ``clkbuf_1_1_0_clk``, east). Below them (early arrivals at SS, ps):
+
+========= ==================================================== ========= ====== =========
+Instance  Cells between the second level and the branch buffer Branch in Stages Tile root
+========= ==================================================== ========= ====== =========
+u_tile0   max_length1819 (BUFx12f SLVT), max_length1816        186.9     0      234.6
+          (BUFx4f SLVT)
+u_tile1   none                                                 145.8     2      245.2
+u_tile2   max_length1821 (BUFx6f LVT, 17.5 fF, 43.8 ps slew)   176.3     1      262.0
+u_tile3   max_length1821, wire1820 (BUFx6f SLVT, 12.0 ps of    214.3     0      268.3
+          wire into it, 57.2 ps slew)
+========= ==================================================== ========= ====== =========
+
+"Stages" counts the balance's delay stages below the branch buffer.
+
+- The tree builder balanced the root net to the inputs of the branch
+  buffers. The repeaters ``max_length*`` (repair_clock_nets at 60 um) and
+  ``wire*`` (wire repair) were added after it and are not balanced. The
+  east half has one long run from ``clkbuf_1_1_0_clk`` to both east tiles,
+  so u_tile3 passes two repeaters with slow input slews, and is the latest
+  at the branch buffer's input by 27.4 ps over u_tile0.
+- u_tile0 is the earliest because its two repeaters are SLVT. u_tile1's
+  branch hangs directly on the second level, 41 ps ahead of u_tile0's, and
+  the balance gave it two delay stages.
+- Each tile branch buffer stands 24.5 um east of its tile's clock pin (at
+  x 41.9, 114.5, 188.8 and 259.0 um for pins at 17.4, 89.6, 162.2 and
+  234.3 um). cts_pre.tcl places it under the pin, and the legalizer moved
+  it at the clock tree stage, because the rows under the pin hold the level
+  station (57 of u_level_station0's cells lie in x 5 to 45 um, y 100 to
+  110 um). The branch net then runs 34 to 52 um to the pin and to the
+  station's registers, and the tile's root buffer sees 62 to 83 ps of slew
+  and 12.7 to 23.9 ps of wire delay (u_tile3 the most).
+- At the global route balance the target is the latest branch less
+  ``CLOCK_BALANCE_TOLERANCE_PS`` (20 ps), and u_tile3's pin has no chain to
+  take out, so the 35.8 ps spread of the tile branches stays.
+
+The link select branch passes two wire repeaters and three delay stages,
+arriving 300.6 ps at its root buffer, since its own tree is 70 ps shorter
+than the tile's.
+
+Inside the tile
+---------------
+
+Own insertion of u_tile0's clock pins by kind (tests/flat/tile_sinks.py,
+SS, ps from the tile's root buffer input). The other tiles differ by less
+than 5 ps per kind.
+
+======================== ===== ======= ======== ======= ==============================================
+Kind                     Pins  Min     Mean     Max     Latest
+======================== ===== ======= ======== ======= ==============================================
+Registers behind a gate  3,481 186.2   210.8    236.6   gen_lane[2].u_lane.read_older_difference[14]
+Port registers           97    193.0   207.2    212.8   u_depth_buffer.spare_data[0]
+Ungated registers        126   188.8   193.2    208.8   gen_lane[3].u_lane.entry_match[1]
+SRAM clock pins          4     201.0   201.5    202.2   u_bank3.u_ram
+======================== ===== ======= ======== ======= ==============================================
+
+Every tile clock pin is behind at most one gate level. The gated registers
+set both ends of the tile's 50.5 ps: the earliest is a lane 3 register
+(``compare_level[2]``, 186.2 ps) and the latest are lane 2's read stage
+registers (236.6 ps). The ungated registers, the port registers and the
+RAMs sit inside that range, so the tile's spread lies between its gate
+groups, and not between kinds. Which gate groups differ, and why, was not
+traced further.
+
+What follows from it
+--------------------
+
+- A tile branch tree built by script from the channel's centre, with equal
+  segments under 60 um so that no repair adds a repeater to one side only,
+  would give the four tiles one arrival. The branch buffers need free rows
+  under the pins, so the level stations must leave them.
+- The balance would then hold no tolerance under the latest branch, and
+  the top's own register groups and u_link_select would be delayed to the
+  tiles' matched arrival, not to u_tile3's.
+- With the tiles at u_tile0's present arrival, the hierarchy would span
+  436.5 to about 495 ps at SS, inside the goals of 70 ps of skew and 500 ps
+  of insertion. The top's delay stages would still be needed for its own
+  registers, which lie about 170 ps ahead of the target before any chain.
+
+None of this has been built or run yet.

@@ -130,6 +130,13 @@ delay stages grew from 110 in release 1.1 to 148, because the balance
 target rose with the tiles' slower ICGx5 gates, and resizing the tree above
 the gates was not tried.
 
+The causes of release 1.2's clock spread are in runs/clock_balance.rst,
+read from clean_10. The tile branches differ by up to 36 ps because
+repeaters added after the tree builder sit on one side only, and each tile's
+own 50 ps lies between its gate groups. A matched tile branch tree, a
+balance with no tolerance under the latest branch, and spread
+u_link_select scan pins are planned for release 1.3 and have not been built.
+
 The design's known weaknesses:
 
 - The clock balance's incremental routes at the top may leave cells over
