@@ -4,8 +4,8 @@ Clock balance of release 1.2: causes
 Release 1.2 meets the specification's skew and insertion limits, but its
 hierarchy clock is balanced by delaying every branch to the latest one. This
 record takes run clean_10 (commit 050deb6, the release 1.2 build) apart to
-find what sets the latest and the earliest arrivals, before the tree is
-changed. No layout was run for it. Every figure rests on the typical-only
+find what sets the latest and the earliest arrivals, and gives one trial of
+a changed tree at global route. Every figure rests on the typical-only
 SRAM views and is an estimate.
 
 Method
@@ -132,4 +132,43 @@ What follows from it
   of insertion. The top's delay stages would still be needed for its own
   registers, which lie about 170 ps ahead of the target before any chain.
 
-None of this has been built or run yet.
+Trial tile_trunk_1: a script-built tile trunk
+---------------------------------------------
+
+tile_trunk_1 took clean_10's placed top (3_place.odb, partition views of
+clean_10) into a scratch clone of commit e595927 with two changes that no
+commit holds. cts_pre.tcl built a trunk of three BUFx12 buffers in the
+channel 4 um under the tiles: one midway between u_tile1's and u_tile2's
+clock pins, fed from the clk root, and one midway between each pair of pins,
+which drove the tile branch buffers. ``CLOCK_BALANCE_TOLERANCE_PS`` was 0.
+The clock tree stage and global route were run with 8 threads, and the run
+stopped there.
+
+Arrivals at the tile pins at SS in the tree's first balance round, with the
+partition's own mean insertion added (ps):
+
+============ ======== ======== ======== ======== ======
+Run          u_tile0  u_tile1  u_tile2  u_tile3  Spread
+============ ======== ======== ======== ======== ======
+clean_10     535.7    478.1    507.9    538.2    60.1
+tile_trunk_1 594.8    625.3    567.4    595.7    57.9
+============ ======== ======== ======== ======== ======
+
+The branches were not matched and came out 57 to 147 ps later. At global
+route the groups spread from 548.0 to 643.4 ps against the 560 ps target
+limit (clean_10: 524.3 to 556.6 against 536.6), with 146 delay stages,
+no global route cell over capacity, and a worst setup slack of -41.4 ps in
+the flow's own view after the balance.
+Read from its global route database:
+
+- The legalizer again moved every tile branch buffer 24.5 um east of its
+  pin, so each pair buffer stood 11.6 um from one branch buffer and 61 um
+  from the other. Wire repair then put a repeater (``wire1819``,
+  ``wire1820``) on the long side only, u_tile1's and u_tile3's.
+- The root tree was still built to the trunk's input, which got a wire
+  repeater of its own (``wire1824``), so the trunk's three levels came on
+  top of the root's instead of in place of them.
+
+So the trunk must be drawn on the branch buffers where they can stand, with
+room kept under the tile pins, and fed from the port's run without the
+root tree's levels. That has not been tried.
