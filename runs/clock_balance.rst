@@ -4,7 +4,7 @@ Clock balance of release 1.2: causes
 Release 1.2 meets the specification's skew and insertion limits, but its
 hierarchy clock is balanced by delaying every branch to the latest one. This
 record takes run clean_10 (commit 050deb6, the release 1.2 build) apart to
-find what sets the latest and the earliest arrivals, and gives one trial of
+find what sets the latest and the earliest arrivals, and gives two trials of
 a changed tree at global route. Every figure rests on the typical-only
 SRAM views and is an estimate.
 
@@ -171,4 +171,31 @@ Read from its global route database:
 
 So the trunk must be drawn on the branch buffers where they can stand, with
 room kept under the tile pins, and fed from the port's run without the
-root tree's levels. That has not been tried.
+root tree's levels.
+
+Trial tile_trunk_2: trunk fed from the port, buffers held in place
+------------------------------------------------------------------
+
+tile_trunk_2 repeated tile_trunk_1 in the same clone with two more changes
+that no commit holds. The trunk and the tile branch buffers were snapped to
+the nearest row and site and set FIRM, so that the legalizer moved the
+station cells round them. The trunk's input was taken off the root net
+while the tree was built and joined to the clk port's net afterwards, as
+the clock mux's test side is.
+
+- The branch buffers stayed under the pins (x 17.4, 89.6, 162.2 and 234.3
+  um). Wire repair put one repeater on the trunk's input and one on each
+  side's segment, symmetrically.
+- At the tree the tile pins arrived at 496.7, 496.4, 469.6 and 468.5 ps:
+  within 0.3 ps and 1.1 ps inside each pair, 28 ps between the west and
+  east pairs, and 41.5 ps earlier than clean_10's latest tile.
+- In the first round on global routes the tile pins read 519.0 and 518.1
+  ps (no stage) and 534.7 and 527.8 ps (one stage each).
+- The later balance rounds failed: one of u_tile2's register groups read
+  853.1 ps, the groups spread from 378.5 to 614.4 ps against the 560 ps
+  limit, and the worst setup slack in the flow's view was -147.5 ps. The
+  run was stopped at global route and this was not traced.
+
+The pairs are matched by the drawn trunk, the 28 ps between the halves is
+not explained yet, and the global route balance must be read round by
+round before a full run.

@@ -133,10 +133,11 @@ the gates was not tried.
 The causes of release 1.2's clock spread are in runs/clock_balance.rst,
 read from clean_10. The tile branches differ by up to 36 ps because
 repeaters added after the tree builder sit on one side only, and each tile's
-own 50 ps lies between its gate groups. A first script-built tile trunk,
-tried to global route on clean_10's placement (tile_trunk_1), did not match
-the branches, because the branch buffers are still pushed 24.5 um off the
-tile pins and the trunk sat below the root tree's levels. Release 1.3 (a
+own 50 ps lies between its gate groups. Two script-built tile trunks were
+tried to global route on clean_10's placement. The second, fed from the
+port with its buffers held under the pins, matched each pair of tiles
+within 1.1 ps at the tree, but left 28 ps between the halves, and its
+balance on global routes failed. Release 1.3 (a
 matched tile branch tree, a balance with no tolerance under the latest
 branch, and spread u_link_select scan pins) has not been built.
 
