@@ -179,6 +179,12 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.hash
 	$(call layout,$*,$(BUILD)/$*) do-5_2_route
 	$(call layout,$*,$(BUILD)/$*) do-5_3_fillcell
 	$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(if $(wildcard flow/$*/clock_eco.tcl),for round in 1 2; do \
+		$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/$*/clock_eco.tcl \
+			RUN_LOG_NAME_STEM=5_4_clock_eco_$$round || exit 1; \
+		$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_extract_$$round || exit 1; \
+	done)
 	for corner in fast slow; do \
 		$(call layout,$*,$(BUILD)/$*) CORNERS=$$corner \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_4_eco_capture_$$corner || exit 1; \

@@ -13,6 +13,25 @@ proc partition_insertion { report clock } {
   error "no slow insertion of $clock in $report"
 }
 
+# The earliest and latest sink of a partition, counted from its clock pin.
+# The partition's own report counts through the driving cell of its
+# constraints, about 30 ps more, and gives that cell's arrival at the
+# port's loads as its clock port row.
+proc partition_sinks { report clock } {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set port {}
+  foreach line [split $text "\n"] {
+    regexp "^$clock\\s+slow\\s+all sinks\\s+\\d+\\s+(\\S+)\\s+\\S+\\s+(\\S+)" $line -> least most
+    regexp "^$clock\\s+slow\\s+clock port\\s+\\d+\\s+\\S+\\s+(\\S+)" $line -> port
+  }
+  if { ![info exists least] || $port eq "" } {
+    error "no slow sinks or clock port of $clock in $report"
+  }
+  list [expr { ($least - $port) * 1e-12 }] [expr { ($most - $port) * 1e-12 }]
+}
+
 # BRANCH ARRIVALS
 # The latest rising arrival at the slow corner. A group of registers counts
 # the mean over its register clock pins, and a partition pin adds the
@@ -97,9 +116,13 @@ proc stage_plan { delay } {
   concat [lrepeat $coarse_count $::env(CLOCK_DELAY_CELL)] [lrepeat $fine_count $::env(CLOCK_TRIM_CELL)]
 }
 
-proc delay_chain { tail loads masters name } {
+proc delay_chain { tail loads masters name { location "" } } {
   set block [ord::get_db_block]
-  lassign [[lindex $loads 0] getAvgXY] found x y
+  if { $location eq "" } {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+  } else {
+    lassign $location x y
+  }
   foreach master $masters {
     incr ::chains
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_delay$::chains]
@@ -128,6 +151,21 @@ proc drop_stage { stage loads } {
   odb::dbInst_destroy $stage
   odb::dbNet_destroy $output
   return $input
+}
+
+# New stages are numbered above the tree's own.
+proc last_chain_number {} {
+  set last 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [regexp {_delay(\d+)$} [$inst getName] -> number] } {
+      set last [expr { max($last, $number) }]
+    }
+  }
+  return $last
+}
+
+proc input_loads { net } {
+  lmap load [$net getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }
 }
 
 proc delay_stage_count {} {

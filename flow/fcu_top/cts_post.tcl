@@ -105,12 +105,7 @@ foreach entry $::register_branches {
 #
 # The target is the latest group of the first measurement, so that it does
 # not move as chains are added or shortened.
-set ::chains 0
-foreach inst [$block getInsts] {
-  if { [regexp {_delay(\d+)$} [$inst getName] -> number] } {
-    set ::chains [expr { max($::chains, $number) }]
-  }
-}
+set ::chains [last_chain_number]
 set ::target {}
 proc balance { groups_name insertion rounds } {
   upvar 1 $groups_name groups

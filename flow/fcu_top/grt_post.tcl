@@ -21,17 +21,7 @@ foreach {master report} [list fcu_tile $::env(TILE_CLOCK_REPORT) fcu_link_select
   }
 }
 
-# New stages are numbered above the tree's own.
-set ::chains 0
-foreach inst [$block getInsts] {
-  if { [regexp {_delay(\d+)$} [$inst getName] -> number] } {
-    set ::chains [expr { max($::chains, $number) }]
-  }
-}
-
-proc input_loads { net } {
-  lmap load [$net getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }
-}
+set ::chains [last_chain_number]
 
 # The stages of the chain that starts at a load, and the chain's last net
 proc chain_from { load } {

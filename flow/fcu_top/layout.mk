@@ -31,6 +31,13 @@ export LINK_SELECT_CLOCK_REPORT = $(PROJECT_DIR)/build/fcu_link_select/reports/a
 # partition.
 export HOLD_SLACK_MARGIN = 15
 
+# CLOCK ECO
+# The routed top's register groups are moved to the middle of the
+# partitions' register arrivals where they lie more than this off it. The
+# tiles' own registers spread over 50 ps at SS, so a group within 12 ps of
+# the middle stays inside them with room for its own spread.
+export CLOCK_ECO_TOLERANCE_PS = 12
+
 # ECO
 # The ECO's view, in the flow's own mode with both corners loaded, read the
 # chain head from scan_in[86] 7.6 ps better than sign-off's shift mode at FF
