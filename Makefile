@@ -177,14 +177,14 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.hash
 		CLOCK_REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_clock_report
 	$(call layout,$*,$(BUILD)/$*) do-5_1_grt
 	$(call layout,$*,$(BUILD)/$*) do-5_2_route
+	$(if $(wildcard flow/$*/clock_eco.tcl),for round in 1 2; do \
+		for step in extract balance; do \
+			$(call layout,$*,$(BUILD)/$*) CLOCK_ECO_STEP=$$step run RUN_SCRIPT=$(CURDIR)/flow/$*/clock_eco.tcl \
+				RUN_LOG_NAME_STEM=5_2_clock_$${step}_$$round || exit 1; \
+		done; \
+	done)
 	$(call layout,$*,$(BUILD)/$*) do-5_3_fillcell
 	$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(if $(wildcard flow/$*/clock_eco.tcl),for round in 1 2; do \
-		$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/$*/clock_eco.tcl \
-			RUN_LOG_NAME_STEM=5_4_clock_eco_$$round || exit 1; \
-		$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
-			RUN_LOG_NAME_STEM=5_4_eco_extract_$$round || exit 1; \
-	done)
 	for corner in fast slow; do \
 		$(call layout,$*,$(BUILD)/$*) CORNERS=$$corner \
 			run RUN_SCRIPT=$(CURDIR)/flow/eco_capture.tcl RUN_LOG_NAME_STEM=5_4_eco_capture_$$corner || exit 1; \

@@ -1,7 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_2_route.odb 5_1_grt.sdc
+
+# EXTRACTION
+# The routed database is extracted in a session of its own, because
+# extract_parasitics drops the router's patches from the database in memory.
+if { $::env(CLOCK_ECO_STEP) eq "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_2_clock.spef
+  exit 0
+}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_clock.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_SDC)
@@ -15,9 +25,13 @@ source $::env(FLOW_DIR)/eco_route.tcl
 # groups of cand_1 spread over 135 ps at SS, from u_broadcast_station's
 # valid registers to u_registers. Here every register group is measured on
 # the extracted wires and moved towards the middle of the partitions' own
-# register arrivals. An early group gains stages beside the driver of its
-# net, and a late one loses the last stages of a chain that serves it alone.
-# Only the changed nets are routed again.
+# register arrivals, and an early group gains stages beside the driver of
+# its net. Only the changed nets are routed again, ahead of the filler cells.
+# No cell is taken out here: after stages were destroyed on the routed
+# database, the next session's first new instance broke the instance table
+# (a well tap lost, filler placement stopped on signal 11). A late group
+# therefore stays late, and the window of the partitions' registers holds
+# it.
 set block [ord::get_db_block]
 set tolerance [expr { $::env(CLOCK_ECO_TOLERANCE_PS) * 1e-12 }]
 set ::chains [last_chain_number]
@@ -152,23 +166,6 @@ proc plan_delay { plan } {
   tcl::mathop::+ 0 {*}[lmap master $plan { stage_delay $master }]
 }
 
-# The delay stages that serve only the net below them, the last one first.
-# Stages that this ECO added are kept.
-proc own_stages { net } {
-  set stages {}
-  while { 1 } {
-    set driver [$net getFirstOutput]
-    if { $driver eq "NULL" || ![delay_stage [$driver getInst]] || [lsearch -exact $::added [$driver getInst]] >= 0 } {
-      return $stages
-    }
-    lappend stages [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-    if { [llength [input_loads $net]] != 1 } {
-      return $stages
-    }
-  }
-}
-
 proc node_name { net } {
   regsub -all {[/.\[\]]} [string map {_branch_net "" clknet_ ""} [$net getName]] _
 }
@@ -193,26 +190,7 @@ proc chain_at { net loads plan } {
 proc settle { node shift } {
   set net [dict get $node net]
   set leads [lmap lead [node_leads $node] { expr { $lead - $shift } }]
-  set late_all [expr { [llength $leads] && [tcl::mathfunc::max {*}$leads] < -$::tolerance }]
   set early_all [expr { [llength $leads] && [tcl::mathfunc::min {*}$leads] > $::tolerance }]
-  if { ![node_fixed $node] && $late_all } {
-    set dropped 0
-    foreach stage [own_stages $net] {
-      set delay [stage_delay [[$stage getMaster] getName]]
-      if { [tcl::mathfunc::max {*}$leads] >= -$delay / 2 } {
-        break
-      }
-      set net [drop_stage $stage [input_loads [[$stage findITerm Y] getNet]]]
-      incr dropped
-      set shift [expr { $shift - $delay }]
-      set leads [lmap lead $leads { expr { $lead + $delay } }]
-    }
-    if { $dropped } {
-      lappend ::touched $net
-      incr ::dropped $dropped
-    }
-    set early_all [expr { [tcl::mathfunc::min {*}$leads] > $::tolerance }]
-  }
   if { ![node_fixed $node] && $early_all } {
     set plan [chain_plan $leads]
     if { [llength $plan] } {
@@ -248,7 +226,6 @@ foreach inst [$block getInsts] {
 }
 set ::touched {}
 set ::added {}
-set ::dropped 0
 set leads {}
 foreach root $roots {
   lappend leads {*}[node_leads $root]
@@ -258,7 +235,6 @@ puts [format "Clock ECO: top register groups %.1f to %.1f ps before, %.1f ps apa
   [expr { ($::target - [tcl::mathfunc::max {*}$leads]) * 1e12 }] \
   [expr { ($::target - [tcl::mathfunc::min {*}$leads]) * 1e12 }] $spread]
 
-remove_fillers
 set locked [lock_placed]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -266,7 +242,7 @@ global_route -start_incremental
 foreach root $roots {
   settle $root 0.0
 }
-puts "Clock ECO: [llength $::added] stages added, $::dropped taken out"
+puts "Clock ECO: [llength $::added] stages added"
 test_mode_clocks 0
 
 # ROUTE
@@ -276,14 +252,11 @@ foreach inst $locked {
 }
 wires_off [lsort -unique $::touched]
 global_route -end_incremental
-if { [llength $::added] || $::dropped } {
+if { [llength $::added] } {
   detailed_route {*}[route_arguments] -verbose 1
 }
-# The database goes on without filler cells, which flow/eco.tcl places
-# again. Placed in this session, the fillers took over 20 minutes where a
-# new session takes seconds.
 global_connect
-if { ![file exists $::env(RESULTS_DIR)/5_3_fillcell_unbalanced.odb] } {
-  file copy $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_3_fillcell_unbalanced.odb
+if { ![file exists $::env(RESULTS_DIR)/5_2_route_unbalanced.odb] } {
+  file copy $::env(RESULTS_DIR)/5_2_route.odb $::env(RESULTS_DIR)/5_2_route_unbalanced.odb
 }
-orfs_write_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
