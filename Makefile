@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_SCRIPTS = flow/floorplan.py flow/scan_replace.tcl flow/scan_stitch.tcl flow/write_view.tcl \
 	flow/layout_picture.py flow/check_floorplan.py
 
-.PHONY: all model bench ci ci-flow xcheck lanes scan-flush place layout handoff branches pin-gcells clock-power signoff own-checks goals \
+.PHONY: all model bench ci ci-flow xcheck lanes scan-flush place layout handoff branches pin-gcells clock-power signoff own-checks \
 	$(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix layout-,$(LEVELS)) \
 	$(addprefix signoff-,$(LEVELS)) FORCE
 
@@ -177,12 +177,6 @@ $(BUILD)/%/layout.done: $(BUILD)/%/layout.hash
 		CLOCK_REPORT_STAGE=4_cts RUN_LOG_NAME_STEM=4_clock_report
 	$(call layout,$*,$(BUILD)/$*) do-5_1_grt
 	$(call layout,$*,$(BUILD)/$*) do-5_2_route
-	$(if $(wildcard flow/$*/clock_eco.tcl),for round in 1 2; do \
-		for step in extract balance; do \
-			$(call layout,$*,$(BUILD)/$*) CLOCK_ECO_STEP=$$step run RUN_SCRIPT=$(CURDIR)/flow/$*/clock_eco.tcl \
-				RUN_LOG_NAME_STEM=5_2_clock_$${step}_$$round || exit 1; \
-		done; \
-	done)
 	$(call layout,$*,$(BUILD)/$*) do-5_3_fillcell
 	$(call layout,$*,$(BUILD)/$*) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	for corner in fast slow; do \
@@ -300,19 +294,12 @@ own-checks:
 	python3 tests/flat/run.py --signoff $(BUILD)/signoff --out $(BUILD)/flat || failed="$$failed flat"; \
 	python3 tests/targets/run.py --build $(BUILD) --signoff $(BUILD)/signoff --out $(BUILD)/targets \
 		|| failed="$$failed targets"; \
-	python3 tests/targets/goals.py --build $(BUILD) --out $(BUILD)/goals || failed="$$failed goals"; \
 	for level in $(LEVELS); do \
 	  python3 tests/scan/flush.py $$level --stage 6_final || failed="$$failed scan_flush_$$level"; \
 	done; \
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed"
-
-# RELEASE 1.3 CLOCK GOALS
-# Judges the figures that own-checks has already written into the build
-# folder, so it runs after them and measures nothing itself.
-goals:
-	python3 tests/targets/goals.py --build $(BUILD) --out $(BUILD)/goals
 
 # CI FLOW
 # fcu_tile from a clean folder through global placement. The check fails on

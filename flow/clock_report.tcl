@@ -87,16 +87,6 @@ foreach end [find_timing_paths -to [all_outputs] -group_path_count 100000 \
 set flop_arrivals [arrivals $flops]
 set macro_arrivals [arrivals $macros]
 
-# The clock ports' own arrival at their loads, which the driving cell of the
-# constraints sets. The top counts a partition's sinks from its pin, and
-# takes this row off.
-set port_loads {}
-foreach name {clk ring_clk} {
-  set net [[[ord::get_db_block] findBTerm $name] getNet]
-  lappend port_loads {*}[get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"]
-}
-set port_arrivals [arrivals $port_loads]
-
 # REPORT
 set report [open $::env(REPORTS_DIR)/${stage}_clock.rpt w]
 puts $report [format "%-9s %-6s %-15s %6s %8s %8s %8s %8s" clock corner sinks pins min mean max spread]
@@ -112,9 +102,6 @@ dict for {clock corners} $flop_arrivals {
       set all [dict merge $times $rams]
     }
     lappend groups "all sinks" $all
-    if { [dict exists $port_arrivals $clock $corner] } {
-      lappend groups "clock port" [dict get $port_arrivals $clock $corner]
-    }
     foreach {name group} $groups {
       if { ![dict size $group] } {
         continue

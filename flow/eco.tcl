@@ -80,20 +80,6 @@ proc try_swap { inst step keep } {
   return 0
 }
 
-# A path's pins run back through the clock tree to the clock port. Every
-# step below leaves the tree's cells alone: in cand_1 the swaps and hold
-# buffer steps took the top's clock buffers from LVT to RVT and a delay
-# stage from HB4 to HB2, and moved the top's register groups by -34 to
-# +77 ps after the tree had been balanced.
-proc clock_cell { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" } {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc data_cells { path_end } {
   set cells {}
   foreach pin [[$path_end path] pins] {
@@ -101,9 +87,6 @@ proc data_cells { path_end } {
       continue
     }
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if { [clock_cell $inst] } {
-      continue
-    }
     if { [lsearch -exact $cells $inst] < 0 } {
       lappend cells $inst
     }
@@ -261,7 +244,7 @@ if { [info exists ::env(ECO_HOLD_SURPLUS_PS)] } {
   set keep [expr { $::env(ECO_HOLD_SURPLUS_PS) * 1e-12 }]
   set steps 0
   foreach inst [$block getInsts] {
-    if { [smaller_hold_buffer [$inst getMaster]] eq "" || [$inst isFixed] || [clock_cell $inst] || [through_hold $inst] >= 1.0 } {
+    if { [smaller_hold_buffer [$inst getMaster]] eq "" || [$inst isFixed] || [through_hold $inst] >= 1.0 } {
       continue
     }
     set output [get_pins [$inst getName]/Y]
@@ -309,10 +292,7 @@ set_max_transition $::env(ECO_SLEW_PS) [current_design]
 set drivers {}
 foreach pin [slow_pins $::env(RESULTS_DIR)/5_4_eco_slew.rpt] {
   foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set inst [sta::sta_to_db_inst [$driver instance]]
-    if { ![clock_cell $inst] } {
-      dict set drivers $inst 1
-    }
+    dict set drivers [sta::sta_to_db_inst [$driver instance]] 1
   }
 }
 foreach inst [dict keys $drivers] {
@@ -362,7 +342,7 @@ dict for {name net} $slew_nets {
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   }
-  lappend ::slew_plan [list $loads [expr { $x / $microns }] [expr { $y / $microns }] $db_net]
+  lappend ::slew_plan [list $loads [expr { $x / $microns }] [expr { $y / $microns }]]
 }
 puts "ECO: [llength $::slew_plan] slew buffers"
 
@@ -447,21 +427,24 @@ puts "ECO: [dict size $capture_cells] capture endpoints take hold buffers"
 
 if { [llength $end_pins] || [dict size $end_ports] || [llength $::resized] || [llength $::slew_plan] } {
   remove_fillers
-  set locked [lock_placed]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
   set touched {}
   set slew_buffers 0
-  # Both nets are taken from the database, the old one as planned and the
-  # new one from the buffer. Looked up from a load pin after insert_buffer,
-  # the net was not found when the load was a port buffer's input (cand_2).
   foreach entry $::slew_plan {
-    lassign $entry loads x y net
-    lappend touched $net
+    lassign $entry loads x y
+    lappend touched [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
     incr slew_buffers
-    set buffer [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -location [list $x $y] \
-      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net]
-    lappend touched [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_${slew_buffers}_net
+    lappend touched [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
   }
   foreach inst $::resized {
     foreach iterm [$inst getITerms] {
@@ -505,7 +488,5 @@ if { [llength $end_pins] || [dict size $end_ports] || [llength $::resized] || [l
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
   eco_route {}
 } else {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
   eco_finish
 }

@@ -17,36 +17,19 @@ proc wires_off { nets } {
   }
 }
 
-# Every placed cell is locked while new cells are legalized, so that only
-# they move.
-proc lock_placed { } {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  return $locked
-}
-
-proc route_arguments { } {
+# Routes the ECO's changes. On a stop at pins without access, the names of
+# their nets and of those that earlier attempts named (stopped) are written
+# for the next session and the session ends. Any other failure is an error.
+proc eco_route { stopped } {
+  set block [ord::get_db_block]
   set route_args {}
   foreach {variable option} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
     if { [info exists ::env($variable)] && $::env($variable) ne "" } {
       lappend route_args $option $::env($variable)
     }
   }
-  return $route_args
-}
-
-# Routes the ECO's changes. On a stop at pins without access, the names of
-# their nets and of those that earlier attempts named (stopped) are written
-# for the next session and the session ends. Any other failure is an error.
-proc eco_route { stopped } {
-  set block [ord::get_db_block]
   utl::teeStringBegin
-  set failed [catch { detailed_route {*}[route_arguments] -verbose 1 } message]
+  set failed [catch { detailed_route {*}$route_args -verbose 1 } message]
   set text [utl::teeStringEnd]
   if { $failed } {
     set blocked {}

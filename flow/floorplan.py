@@ -19,10 +19,6 @@ M5_OFFSET = 0.012
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.084
 CLOCK_CLEARANCE = 2.0
-# u_link_select's first scan pins, each in the span between M5 strap pairs
-# this many spans west of the clock pin's
-SCAN_PINS = ("scan_in[0]", "scan_en", "scan_out[0]")
-SCAN_SPAN_OFFSETS = (6, 5, 4)
 
 # Area added to the scan netlist by port buffers, repair, the clock tree and
 # hold buffers, as a share of the standard cell area. The tile takes the
@@ -288,47 +284,20 @@ def link_select_floorplan(core, macro, macro_size, halo):
         f"place_pin -pin_name clk -layer M5 -location {{{clock_x:.3f} {PIN_DEPTH / 2:.3f}}} "
         f"-pin_size {{{PIN_WIDTH:.3f} {PIN_DEPTH:.3f}}}",
         "",
-        "# FIRST SCAN PINS",
-        "# The pin placer put scan_in[0], scan_en and scan_out[0] within 1.4 um of",
-        "# each other, where the strip below the partition has no track to spare.",
-        "# Each stands in a span of its own between M5 strap pairs, in that order",
-        f"# west of the clock, with the clock pin's {CLOCK_CLEARANCE:g} um kept round it.",
-    ]
-    for name, x in zip(SCAN_PINS, link_select_scan_x(core)):
-        pins.append(f"place_pin -pin_name {{{name}}} -layer M5 -location {{{x:.3f} {PIN_DEPTH / 2:.3f}}} "
-                    f"-pin_size {{{PIN_WIDTH:.3f} {PIN_DEPTH:.3f}}}")
-    pins += [
-        "",
         "# ALL OTHER SIGNAL PINS",
         "set_io_pin_constraint -region bottom:* -pin_names {*}",
     ]
     return macros, pins
 
 
-def link_select_spans(core):
-    """Centres of the spans between M5 strap pairs, and the index of the clock's."""
+def link_select_clock_x(core):
+    """Centre of the span between M5 strap pairs nearest the middle of the edge."""
     pdn = os.path.join(os.path.dirname(os.path.abspath(__file__)), "fcu_link_select", "pdn.tcl")
     ranges = strap_ranges(core, pdn, "M5")
     middle = (core[0] + core[2]) / 2
     spans = [((low + high) / 2) for (_, low), (high, _) in zip(ranges, ranges[1:])]
-    clock = min(range(len(spans)), key=lambda i: abs(spans[i] - middle))
-    return spans, clock
-
-
-def on_m5_track(x):
-    return M5_OFFSET + round((x - M5_OFFSET) / M5_PITCH) * M5_PITCH
-
-
-def link_select_clock_x(core):
-    """Centre of the span between M5 strap pairs nearest the middle of the edge."""
-    spans, clock = link_select_spans(core)
-    return on_m5_track(spans[clock])
-
-
-def link_select_scan_x(core):
-    """Centres of the spans given to the first scan pins, west of the clock's."""
-    spans, clock = link_select_spans(core)
-    return [on_m5_track(spans[clock - offset]) for offset in SCAN_SPAN_OFFSETS]
+    centre = min(spans, key=lambda x: abs(x - middle))
+    return M5_OFFSET + round((centre - M5_OFFSET) / M5_PITCH) * M5_PITCH
 
 
 def top_floorplan(sizes, counts, report):
@@ -498,9 +467,9 @@ def main():
             exclusions = strap_exclusions(core, pdn, "M5")
             lines.append("export PLACE_PINS_ARGS = " + " ".join(exclusions))
         else:
-            kept = [link_select_clock_x(core)] + link_select_scan_x(core)
-            lines.append("export PLACE_PINS_ARGS = " + " ".join(
-                f"-exclude bottom:{x - CLOCK_CLEARANCE:.3f}-{x + CLOCK_CLEARANCE:.3f}" for x in sorted(kept)))
+            clock_x = link_select_clock_x(core)
+            lines.append(f"export PLACE_PINS_ARGS = -exclude bottom:{clock_x - CLOCK_CLEARANCE:.3f}-"
+                         f"{clock_x + CLOCK_CLEARANCE:.3f}")
 
     os.makedirs(args.out, exist_ok=True)
     with open(os.path.join(args.out, "outline.mk"), "w") as out:

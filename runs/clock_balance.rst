@@ -354,6 +354,95 @@ no net on its load pin (TypeError in sta_to_db_net). This is a fault of the
 ECO script that clean_10 did not meet, and it was not fixed. Commit 8900048
 takes effc77a's flow change out again, so main builds cand_1's clock.
 
+The routed ECO moved the clock
+------------------------------
+
+The top's register groups were measured on cand_1's routed database before
+and after the ECO (flow/eco.tcl), each on its own extraction, as the mean
+arrival of each leaf net's registers at SS in func. A scratch script read
+the arrivals from the timer and walked each leaf back to the trunk.
+
+================================================ ========== ========== =======
+Leaf net (registers)                             5_3 (ps)   final (ps) Moved
+================================================ ========== ========== =======
+u_broadcast_station valid registers (3)          377.5      436.9      +59.4
+u_broadcast_station leaf 3 (56)                  434.8      511.9      +77.1
+u_registers (96)                                 510.4      555.6      +45.2
+u_packer (4)                                     484.9      516.5      +31.6
+u_level_station0, on u_tile0's branch (96)       490.9      457.2      -33.7
+u_tile1 to u_tile3 and u_link_select branches    478 to 513 476 to 510 -1 to -3
+================================================ ========== ========== =======
+
+These are late arrivals with the 5% derate, about 5% above the flat
+figures. The partitions' pins moved by 2 ps, and the clock wires' extracted
+capacitance by a few percent, so the wires were not the cause. The masters
+were: along the top tap, wire1613 went from BUFx6f SLVT to RVT and every
+BUFx12 from LVT to RVT, and the delay stage u_tile0_clk_delay4 went from
+HB4xp67 to HB2xp67. The ECO takes every cell of a path for its threshold
+voltage swaps and hold buffer steps, and a path's pins run back through the
+clock tree to the port, so hold repair slowed launch clocks and the hold
+buffer surplus step shrank the clock's own HB4 delay stages. The same ECO
+swapped 9 clock cells of clean_10's tile, its root buffer ``clkbuf_0_clk``
+(LVT to RVT) and three clock gates among them, and none of the link
+select's 266.
+
+Commit dc6ac99 leaves every cell whose output drives a CLOCK net out of
+these steps. In the new tile build of cand_3 its sinks arrive 15 ps
+earlier (202.1 to 252.6 ps at SS in its own report, against 217.2 to 267.6
+ps), with the same 50.4 ps spread, so the tile's own spread has its cause
+in the tile's tree and not in the ECO.
+
+Clock ECO on the routed top
+---------------------------
+
+Even without the ECO's swaps, global route left cand_1's top groups from
+354.9 to 480.4 ps at SS (the middle of early and late, on the extracted
+layout before the ECO), while the partitions' registers spanned 429.1 to
+487.6 ps. flow/fcu_top/clock_eco.tcl measures every register group below
+the branch buffers on the routed layout and moves it towards the middle of
+that window (458.3 ps) where it lies more than CLOCK_ECO_TOLERANCE_PS (12
+ps) off. A group that is early takes a chain beside the driver of its net,
+the whole net where every group below it is early, else its own loads. A
+partition pin holds its net. Each partition's window counts from its pin:
+its report counts through the driving cell of its constraints, which
+flow/clock_report.tcl now gives as the ``clock port`` row (28.1 ps in the
+tile, 13.1 ps in the link select), and this row is taken off. So counted,
+the window equals flat timing's tile and link select spans (428 to 487 ps)
+within 1 ps.
+
+Trials on cand_1's routed top (scratch clones, 8 and 6 threads).
+clock_eco_t1 and clock_eco_t2 ran on files that no commit holds as such:
+commit dc6ac99 has them with the locking and route arguments moved into
+flow/eco_route.tcl.
+
+- clock_eco_t1 ran on 5_3_fillcell with its fillers removed and also took out the
+  last stages of late groups' own chains. It added 9 stages and took out
+  3, and detailed route ended with 0 violations after 7 minutes 55
+  seconds. Measured again on a new extraction, the groups spread from
+  447.8 to 477.7 ps (29.9 ps), each within 5 ps of its planned arrival.
+  Filler placement in the same session had not ended after 20 minutes,
+  and the database that it wrote broke the ECO that followed: detailed route
+  stopped with ``[ERROR DRT-0297] inst PHY_EDGE_ROW_234_2_Right_132 not
+  found in db``, and the database written before that route could not be
+  read through (signal 11 on its instance table). A second round also
+  swung one ring port leaf between 477.7 and 443.2 ps.
+- clock_eco_t2 repeated clock_eco_t1's edits without routing, and filler placement again had
+  not ended after 15 minutes. In a fresh session on cand_1's database,
+  with fillers removed and one stage destroyed, it took under a second.
+- clock_eco_t3 ran on 5_2_route, before ORFS places the fillers, with the removals
+  still in (3). ORFS's filler placement in the next session stopped on
+  signal 11 in OpenDB's instance table.
+- clock_eco_t3b, commit d3435d9, differs from clock_eco_t3 only in destroying no cell. It
+  added 9 stages with 0 route violations, then filler placement (87,729
+  cells) and an ECO insert_buffer ran clean. A late group now stays late.
+  In cand_1 that leaves u_registers at 476.7 ps and the ring node's ring
+  registers at 479 ps, inside the window. The fault therefore follows the
+  removals of cells on the routed database; it was not traced further into
+  OpenDB.
+
+Two rounds run in the flow (``make layout``), each an extraction and a
+balance, the second for what the first missed.
+
 What follows
 ------------
 

@@ -130,6 +130,8 @@ cand_1             d7f83b8 fcu_link_select  signoff run +112.0 func  0          
 cand_1             d7f83b8 fcu_top          signoff run +20.6 func   0            -4.3       0 (GRT)  0     859
 cand_1 flat        d7f83b8 every level      flat timing +20.6 func   0            -5.4       n/a      n/a   n/a
 cand_2             effc77a fcu_top          ECO stopped not read     not read     not read   0 (GRT)  n/a   n/a
+clock_eco_t1       dc6ac99 fcu_top          ECO stopped not read     not read     not read   n/a      0     n/a
+clock_eco_t3b      d3435d9 fcu_top          clock ECO   not read     not read     not read   n/a      0     n/a
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:
@@ -151,7 +153,7 @@ Records:
 - Closure round 6: capture hold through the ECO, slew at the partition pins, the link select's clock pin (closure_round6.rst)
 - Closure round 7: the tiles' rst_n budget in shift, and the signed-off run clean_7 (closure_round7.rst)
 - Clock power of release 1.1 by part, from clean_8, a first candidate at every level, exp_1, the release 1.2 candidate clean_9 with its clock branch and budget miss, and release 1.2, clean_10 (clock_power.rst, release.rst)
-- Clock balance of release 1.2: what sets the latest and earliest branch and tile arrivals in clean_10, the trials tile_trunk_1 to tile_trunk_8 of a drawn trunk and new delay chains, and the candidates cand_1 and cand_2 (clock_balance.rst)
+- Clock balance of release 1.2: what sets the latest and earliest branch and tile arrivals in clean_10, the trials tile_trunk_1 to tile_trunk_8 of a drawn trunk and new delay chains, the candidates cand_1 and cand_2, the routed ECO's swaps on clock cells, and the routed clock ECO (trials clock_eco_t1 to clock_eco_t3b) (clock_balance.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the

@@ -27,39 +27,6 @@ source $::env(LEVEL_DIR)/clock_balance.tcl
 # Every clock net longer than CLOCK_MAX_WIRE_UM gets repeaters before the
 # branches are balanced.
 repair_clock_nets -max_wire_length $::env(CLOCK_MAX_WIRE_UM)
-
-# TRUNK REPEATERS
-# The drawn trunk keeps the cells it was drawn with: every repeater that
-# repair put on one of its nets comes out again.
-proc strip_repeaters { net } {
-  set removed 0
-  foreach load [$net getITerms] {
-    if { ![$load isInputSignal] } {
-      continue
-    }
-    set inst [$load getInst]
-    if { ![regexp {^(wire|max_length)\d+$} [$inst getName]] } {
-      continue
-    }
-    set output [[$inst getFirstOutput] getNet]
-    set moved [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    foreach iterm $moved {
-      $iterm connect $net
-    }
-    incr removed
-  }
-  if { $removed } {
-    incr removed [strip_repeaters $net]
-  }
-  return $removed
-}
-set stripped 0
-foreach name $::trunk_nets {
-  incr stripped [strip_repeaters [$block findNet $name]]
-}
-puts "Clock trunk: $stripped repeaters taken off"
 detailed_placement
 estimate_parasitics -placement
 
@@ -97,15 +64,16 @@ foreach entry $::register_branches {
 }
 
 # BALANCE
-# Every group is delayed to the latest group of its clock, by the coarse and
-# fine stages that make up its lead. The chains are LVT cells like the
-# partitions' trees, so they follow them across corners. Each round
-# measures again and adds stages, or takes the last one out of a group that
-# is late by more than half of it.
+# Every group is delayed to the latest group of its clock. The chains are
+# LVT buffers like the partitions' trees, so they follow them across
+# corners. Each round measures again and adds whole buffers.
 #
 # The target is the latest group of the first measurement, so that it does
-# not move as chains are added or shortened.
-set ::chains [last_chain_number]
+# not move as chains are added or shortened. A chain stage's delay is first
+# taken from CLOCK_DELAY_PS and then measured on each group's own chain.
+set ::chains 0
+set ::steps {}
+set ::previous {}
 set ::target {}
 proc balance { groups_name insertion rounds } {
   upvar 1 $groups_name groups
@@ -130,25 +98,45 @@ proc balance { groups_name insertion rounds } {
     }
     dict for {key arrival} $arrivals {
       lassign $key pin name
-      lassign [dict get $groups $pin $name] kind tail loads
+      if { [dict exists $::previous $key] } {
+        lassign [dict get $::previous $key] before added
+        set measured [expr { ($arrival - $before) / $added }]
+        if { $measured > 1e-12 } {
+          dict set ::steps $key $measured
+        }
+      }
+      set step [expr { [dict exists $::steps $key] ? [dict get $::steps $key] : $::env(CLOCK_DELAY_PS) * 1e-12 }]
       set early [expr { $::target - $arrival }]
-      set output [$tail getFirstOutput]
-      set driver [expr { $output eq "NULL" ? "" : [$output getInst] }]
-      set last [expr { $driver ne "" && [delay_stage $driver] ? $driver : "" }]
-      set plan [stage_plan $early]
-      puts [format "round %d %-8s %-28s %6.1f ps, %6.1f ps early, %d stages" $round $pin $name \
-        [expr { $arrival * 1e12 }] [expr { $early * 1e12 }] [llength $plan]]
-      if { $last ne "" && -$early > [stage_delay [[$last getMaster] getName]] / 2 } {
-        # Late by more than half of the last stage: it comes out.
-        dict set groups $pin $name [list $kind [drop_stage $last $loads] $loads]
-        set changed 1
+      set count [expr { int(floor($early / $step + 0.5)) }]
+      puts [format "round %d %-8s %-28s %6.1f ps, %6.1f ps early, %4.1f ps a stage, %d stages" $round $pin $name \
+        [expr { $arrival * 1e12 }] [expr { $early * 1e12 }] [expr { $step * 1e12 }] $count]
+      dict unset ::previous $key
+      lassign [dict get $groups $pin $name] kind tail loads
+      if { $count < 0 } {
+        # Late by more than half a stage: the chain's last stage comes out.
+        set output [$tail getFirstOutput]
+        set driver [expr { $output eq "NULL" ? "" : [$output getInst] }]
+        if { $driver ne "" && [string match *_delay* [$driver getName]] } {
+          set input [[$driver findITerm A] getNet]
+          foreach load $loads {
+            $load disconnect
+            $load connect $input
+          }
+          odb::dbInst_destroy $driver
+          odb::dbNet_destroy $tail
+          incr ::chains -1
+          dict set groups $pin $name [list $kind $input $loads]
+          dict set ::previous $key [list $arrival -1]
+          set changed 1
+        }
         continue
       }
-      if { ![llength $plan] } {
+      if { $count < 1 } {
         continue
       }
-      set tail [delay_chain $tail $loads $plan [regsub -all {[/.]} [string map {_branch_net ""} $name] _]]
+      set tail [delay_chain $tail $loads $count [regsub -all {[/.]} [string map {_branch_net ""} $name] _]]
       dict set groups $pin $name [list $kind $tail $loads]
+      dict set ::previous $key [list $arrival $count]
       set changed 1
     }
     if { !$changed } {
@@ -207,7 +195,7 @@ foreach pin {clk ring_clk} {
 }
 balance leaf_groups $insertion 3
 test_mode_clocks 0
-puts "Clock delay stages: [delay_stage_count]"
+puts "Clock delay buffers: $::chains"
 detailed_placement
 
 # TIMING REPAIR

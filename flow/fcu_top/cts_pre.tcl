@@ -21,12 +21,9 @@ set facing {
   u_link_select {u_receive_station.* request_* result_* u_request_gate.* partition_rx_open*}
 }
 
-proc new_branch { name driver_net x y { master "" } } {
+proc new_branch { name driver_net x y } {
   set block [ord::get_db_block]
-  if { $master eq "" } {
-    set master $::env(CLOCK_BRANCH_CELL)
-  }
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_BRANCH_CELL)] $name]
   [$buffer findITerm A] connect $driver_net
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -61,67 +58,6 @@ foreach partition $partitions {
 }
 set ring_trunk [new_branch ring_clk_trunk $ring_net [expr { $tile_x / 4 }] [expr { $tile_y - 5 * $microns }]]
 
-# CLOCK TRUNK
-# The port feeds a drawn trunk, not the tree builder's root. A port buffer
-# drives one run over u_link_select to the trunk's centre, midway between
-# the middle tiles' clock pins in the channel under the tiles. The centre
-# drives a pair buffer midway between each pair of tile pins, which drives
-# the two tile branch buffers, so every tile passes the same cells and the
-# same lengths of wire. Two taps beside the centre feed the top's register
-# groups and u_link_select's branch, so that their trees start at the
-# trunk's depth and not at the port's.
-#
-# Repair's repeaters are taken off the trunk's nets after the tree, because
-# they were weak and stood on one side only (trials tile_trunk_2 and
-# tile_trunk_3). The trunk keeps the default rule, because the channel under
-# the tiles has no track to spare for double spacing.
-set tile_pins {}
-foreach partition {u_tile0 u_tile1 u_tile2 u_tile3} {
-  lassign [[[$block findInst $partition] findITerm clk] getAvgXY] found x y
-  lappend tile_pins $x
-}
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set trunk_y [expr { $tile_y - 4 * $microns }]
-set centre [expr { ([lindex $tile_pins 1] + [lindex $tile_pins 2]) / 2 }]
-set riser [new_branch clk_trunk_port $clock_net [$port_box xMin] [expr { [$port_box yMax] + $microns }] \
-  $::env(CLOCK_TRUNK_CELL)]
-set trunk [new_branch clk_trunk_centre $riser $centre $trunk_y $::env(CLOCK_TRUNK_CELL)]
-set pair_west [new_branch clk_trunk_west $trunk [expr { ([lindex $tile_pins 0] + [lindex $tile_pins 1]) / 2 }] \
-  $trunk_y $::env(CLOCK_TRUNK_CELL)]
-set pair_east [new_branch clk_trunk_east $trunk [expr { ([lindex $tile_pins 2] + [lindex $tile_pins 3]) / 2 }] \
-  $trunk_y $::env(CLOCK_TRUNK_CELL)]
-set tap_top [new_branch clk_trunk_top_tap $trunk [expr { $centre - 3 * $microns }] $trunk_y]
-set tap_select [new_branch clk_trunk_select_tap $trunk [expr { $centre + 3 * $microns }] $trunk_y \
-  $::env(CLOCK_TRUNK_CELL)]
-set tile_clock_driver [dict create u_tile0 $pair_west u_tile1 $pair_west u_tile2 $pair_east u_tile3 $pair_east \
-  u_link_select $tap_select]
-set ::trunk_nets [lmap net [list $riser $trunk $pair_west $pair_east $tap_select] { $net getName }]
-set trunk_cells {clk_trunk_port clk_trunk_centre clk_trunk_west clk_trunk_east clk_trunk_top_tap
-  clk_trunk_select_tap}
-
-# Trunk and branch buffers stand where they are drawn, on the nearest row
-# and site, and the legalizer moves the station cells round them.
-proc hold_in_row { inst } {
-  set block [ord::get_db_block]
-  lassign [$inst getLocation] x y
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if { $x < [$box xMin] || $x > [$box xMax] } {
-      continue
-    }
-    if { $best eq "" || abs([$box yMin] - $y) < abs([[$best getBBox] yMin] - $y) } {
-      set best $row
-    }
-  }
-  set box [$best getBBox]
-  set site [[$best getSite] getWidth]
-  set x [expr { [$box xMin] + round(($x - [$box xMin]) / double($site)) * $site }]
-  $inst setOrient [$best getOrient]
-  $inst setLocation $x [$box yMin]
-  $inst setPlacementStatus FIRM
-}
-
 foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
   foreach partition $partitions {
     set iterm [[$block findInst $partition] findITerm $pin]
@@ -132,9 +68,6 @@ foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
     set driver $root
     if { $pin eq "ring_clk" && [string match u_tile* $partition] } {
       set driver $ring_trunk
-    }
-    if { $pin eq "clk" } {
-      set driver [dict get $tile_clock_driver $partition]
     }
     set net [new_branch ${partition}_${pin}_branch $driver $x [expr { [$box yMin] - 2 * $microns }]]
     $iterm disconnect
@@ -164,7 +97,7 @@ foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
   set columns {}
   foreach sink [$root getITerms] {
     set name [[$sink getInst] getName]
-    if { ![$sink isInputSignal] || [string match *_branch $name] || [string match *_trunk* $name] } {
+    if { ![$sink isInputSignal] || [string match *_branch $name] || $name eq "ring_clk_trunk" } {
       continue
     }
 
@@ -191,8 +124,7 @@ foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
       incr sum_y $y
     }
     set count [llength $sinks]
-    set driver [expr { $pin eq "clk" ? $tap_top : $root }]
-    set net [new_branch top_${column}_${pin}_branch $driver [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
+    set net [new_branch top_${column}_${pin}_branch $root [expr { $sum_x / $count }] [expr { $sum_y / $count }]]
     foreach sink $sinks {
       $sink disconnect
       $sink connect $net
@@ -202,16 +134,12 @@ foreach {root pin} [list $clock_net clk $ring_net ring_clk] {
   }
   puts "[$root getName]: [llength $partitions] partition branches and [dict size $columns] groups of top registers"
 }
-foreach name [concat $trunk_cells {u_tile0_clk_branch u_tile1_clk_branch u_tile2_clk_branch u_tile3_clk_branch}] {
-  hold_in_row [$block findInst $name]
-}
 if { [llength $::mux_clock_pins] != 1 } {
   error "expected one clock mux gate on the clk root, found [llength $::mux_clock_pins]"
 }
 
-# The tree builder builds the ring's root net to its branch buffers, the top
-# tap's net to the top's register groups, and each branch to its own
-# registers and gates. The drawn trunk is left as it is.
-set ::env(CTS_ARGS) [concat [list -clk_nets [concat [$tap_top getName] [$ring_net getName] [$ring_trunk getName] $branch_nets]] \
+# The root nets are built to the branch buffers, and each branch to its
+# own registers and gates.
+set ::env(CTS_ARGS) [concat [list -clk_nets [concat [$clock_net getName] [$ring_net getName] [$ring_trunk getName] $branch_nets]] \
   $::env(CTS_BRANCH_ARGS)]
 puts "Clock tree arguments: $::env(CTS_ARGS)"

@@ -9,9 +9,14 @@ source $::env(LEVEL_DIR)/clock_balance.tcl
 # u_broadcast_station came out 60 to 70 ps later than the rest. Every branch
 # is measured again here on its global routes. A late branch loses stages of
 # its delay chain and an early one gains stages. The target is the latest
-# arrival that the chains allow, less CLOCK_BALANCE_TOLERANCE_PS.
+# arrival that the chains allow, less CLOCK_BALANCE_TOLERANCE_PS, because
+# u_tile3's pin hangs on its branch buffer without a chain, and balancing
+# every branch to it put 557 ps of mean arrival on every branch at global
+# route. With the tolerance the top's branches spread over about 35 ps,
+# which leaves the partitions' own 52 ps inside the 100 ps skew limit.
 set block [ord::get_db_block]
-set step [stage_delay $::env(CLOCK_DELAY_CELL)]
+set delay_master $::env(CLOCK_DELAY_CELL)
+set step [expr { $::env(CLOCK_DELAY_PS) * 1e-12 }]
 set tolerance [expr { $::env(CLOCK_BALANCE_TOLERANCE_PS) * 1e-12 }]
 
 set insertion {}
@@ -21,7 +26,21 @@ foreach {master report} [list fcu_tile $::env(TILE_CLOCK_REPORT) fcu_link_select
   }
 }
 
-set ::chains [last_chain_number]
+# New stages are numbered above the tree's own.
+set ::chains 0
+foreach inst [$block getInsts] {
+  if { [regexp {_delay(\d+)$} [$inst getName] -> number] } {
+    set ::chains [expr { max($::chains, $number) }]
+  }
+}
+
+proc delay_stage { inst } {
+  expr { [[$inst getMaster] getName] eq $::env(CLOCK_DELAY_CELL) && [regexp {_delay\d+$} [$inst getName]] }
+}
+
+proc input_loads { net } {
+  lmap load [$net getITerms] { expr { [$load isInputSignal] ? $load : [continue] } }
+}
 
 # The stages of the chain that starts at a load, and the chain's last net
 proc chain_from { load } {
@@ -135,11 +154,7 @@ proc rebalance { kind insertion step tolerance { apply 1 } } {
     set ::target 0
     foreach group $groups arrival $arrivals {
       if { $arrival ne "" } {
-        set chain 0
-        foreach stage [lindex $group 2] {
-          set chain [expr { $chain + [stage_delay [[$stage getMaster] getName]] }]
-        }
-        set ::target [expr { max($::target, $arrival - $chain) }]
+        set ::target [expr { max($::target, $arrival - [llength [lindex $group 2]] * $step) }]
       }
     }
     set ::target [expr { $::target - $tolerance }]
@@ -163,24 +178,23 @@ proc rebalance { kind insertion step tolerance { apply 1 } } {
     if { $arrival eq "" } {
       continue
     }
-    set early [expr { $::target - $arrival }]
-    set plan [stage_plan $early]
-    puts [format "%-13s %-52s %6.1f ps, %2d stages, %+.1f ps" $kind $name [expr { $arrival * 1e12 }] [llength $stages] \
-      [expr { $early * 1e12 }]]
-    if { [llength $plan] } {
-      delay_chain $tail $loads $plan [regsub -all {[/.]} [string map {_branch_net ""} $name] _]
+    set count [expr { int(floor(($::target - $arrival) / $step + 0.5)) }]
+    puts [format "%-13s %-52s %6.1f ps, %2d stages, %+d" $kind $name [expr { $arrival * 1e12 }] [llength $stages] $count]
+    if { $count > 0 } {
+      delay_chain $tail $loads $count [regsub -all {[/.]} [string map {_branch_net ""} $name] _]
       incr changed
-      continue
     }
-
-    # A late group loses its last stages while it is late by more than half
-    # of the next one.
-    set late [expr { -$early }]
-    while { [llength $stages] && $late > [stage_delay [[[lindex $stages end] getMaster] getName]] / 2 } {
+    for { set removed 0 } { $removed < -$count && [llength $stages] } { incr removed } {
       set last [lindex $stages end]
-      set late [expr { $late - [stage_delay [[$last getMaster] getName]] }]
       set stages [lrange $stages 0 end-1]
-      set tail [drop_stage $last $loads]
+      set input [[$last findITerm A] getNet]
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $tail
+      set tail $input
       incr changed
     }
   }
@@ -206,6 +220,6 @@ if { [file exists $::env(REPORTS_DIR)/congestion_balance.rpt] } {
 puts "Clock balance: $overflow global route cells over capacity after its last reroute"
 rebalance branch_groups $insertion $step $tolerance 0
 test_mode_clocks 0
-puts "Clock delay stages: [delay_stage_count]"
+puts "Clock delay stages: [llength [lmap inst [$block getInsts] { expr { [delay_stage $inst] ? 1 : [continue] } }]]"
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -10,14 +10,8 @@ include $(FLOW_DIR)/layout.mk
 export CLOCK_LAYERS = M6 M7
 export CLOCK_GATE_FANOUT = 16
 export CLOCK_BRANCH_CELL = BUFx12_ASAP7_75t_L
-export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-
-# Delay chains take 60 ps HB4 stages and end on a 26 ps BUFx4 trim. Chains
-# of BUFx4 alone needed 148 stages in clean_10.
-export CLOCK_DELAY_CELL = HB4xp67_ASAP7_75t_L
-export CLOCK_DELAY_PS = 60
-export CLOCK_TRIM_CELL = BUFx4_ASAP7_75t_L
-export CLOCK_TRIM_PS = 26
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_PS = 26
 export CLOCK_MAX_WIRE_UM = 60
 export CTS_BRANCH_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr full -obstruction_aware \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -root_buf BUFx12_ASAP7_75t_L
@@ -30,13 +24,6 @@ export LINK_SELECT_CLOCK_REPORT = $(PROJECT_DIR)/build/fcu_link_select/reports/a
 # hold between a view and flat timing, so the top keeps more margin than a
 # partition.
 export HOLD_SLACK_MARGIN = 15
-
-# CLOCK ECO
-# The routed top's register groups are moved to the middle of the
-# partitions' register arrivals where they lie more than this off it. The
-# tiles' own registers spread over 50 ps at SS, so a group within 12 ps of
-# the middle stays inside them with room for its own spread.
-export CLOCK_ECO_TOLERANCE_PS = 12
 
 # ECO
 # The ECO's view, in the flow's own mode with both corners loaded, read the
@@ -53,7 +40,7 @@ export ECO_HOLD_SURPLUS_PS = 25
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
-export CLOCK_BALANCE_TOLERANCE_PS = 0
+export CLOCK_BALANCE_TOLERANCE_PS = 20
 
 # The rebalanced mean arrival at SS on global routes. clean_2 balanced to
 # 540 ps there and came out at 530 ps of flat insertion, so 560 ps leaves
