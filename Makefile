@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 PLACE_SCRIPTS = flow/floorplan.py flow/scan_replace.tcl flow/scan_stitch.tcl flow/write_view.tcl \
 	flow/layout_picture.py flow/check_floorplan.py
 
-.PHONY: all model bench ci ci-flow xcheck lanes scan-flush place layout handoff branches pin-gcells clock-power signoff own-checks \
+.PHONY: all model bench ci ci-flow xcheck lanes scan-flush place layout handoff branches pin-gcells clock-power signoff own-checks goals \
 	$(addprefix synth-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix layout-,$(LEVELS)) \
 	$(addprefix signoff-,$(LEVELS)) FORCE
 
@@ -300,6 +300,13 @@ own-checks:
 	tests/xcheck/run.sh || failed="$$failed xcheck"; \
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed"
+
+# CLOCK GOALS
+# The clock balance goals of a later release, judged on figures that
+# own-checks has already written into the build folder. They are not
+# requirements and are not part of own-checks.
+goals:
+	python3 tests/targets/goals.py --build $(BUILD) --out $(BUILD)/goals
 
 # CI FLOW
 # fcu_tile from a clean folder through global placement. The check fails on

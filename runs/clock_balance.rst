@@ -451,3 +451,9 @@ What follows
   reroute moved other groups by 10 to 50 ps.
 - The tiles' own 50.4 ps is now most of the skew that remains, and lies
   between the tile's gate groups.
+- The clock work stops at commit d3435d9, before any full run of the
+  routed clock ECO. The commit after it returns every flow file and the
+  Makefile to release 1.2's (commit 050deb6), so main builds clean_10's
+  clock tree again. The drawn trunk, the HB4 delay chains, the clock ECO
+  and the spread scan pins of u_link_select are kept at d3435d9. The
+  clock goals stay as ``make goals``, outside the project checks.
