@@ -71,7 +71,8 @@
       "+test=stall",
       "+test=one_bank",
       "+test=large_k",
-      "+test=config"
+      "+test=config",
+      "+test=refill_cut"
     ]
   },
   "spec": "doc/spec.rst",

@@ -70,7 +70,9 @@ module fcu_ring_core_access (
   // ACCESS SEQUENCE
   // A request that falls and rises again during an access belongs to a ring
   // that was reset meanwhile. The access in progress then completes without an
-  // acknowledge, and the new request is served after it.
+  // acknowledge, and the new request is served after it. Only a request that
+  // was already high at the previous edge takes the acknowledge, because a
+  // rise in the finishing cycle sets pending only at this edge.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_state     <= CORE_IDLE;
@@ -86,7 +88,7 @@ module fcu_ring_core_access (
         end
         CORE_BUSY: begin
           if (finish) begin
-            if (request_sync && !pending) begin
+            if (request_sync && request_previous && !pending) begin
               core_state  <= CORE_ACKNOWLEDGE;
               acknowledge <= 1'b1;
             end else begin

@@ -16,6 +16,7 @@ module fcu_top_tb;
 
   string  test_name;
   real    period_ns;
+  real    ring_period_ns;
   longint cycle_limit;
   int     errors;
 
@@ -1047,10 +1048,11 @@ module fcu_top_tb;
   end
 
   initial begin
+    ring_period_ns = RING_PERIOD_NS;
     ring_clk = 1'b0;
     #(1.3ns);
     forever begin
-      #(RING_PERIOD_NS * 0.5ns);
+      #(ring_period_ns * 0.5ns);
       ring_clk = ~ring_clk;
     end
   end
@@ -1856,6 +1858,61 @@ module fcu_top_tb;
     end
   endtask
 
+  // RUN: RING RESET THAT CUTS A REFILL
+
+  // A REFILL cut by a minimum ring reset, then LEVEL_MAP accesses whose first
+  // request reaches the link select in each core cycle around the refill's end.
+  // The ring period steps by 10 ps within 1% of 5 ns to move that request by
+  // about half a core cycle at a time.
+  task automatic run_refill_cut();
+    packet_t     returned;
+    bit          lost;
+    logic [31:0] written;
+    int          count;
+    int          waited;
+
+    count = 0;
+    for (int step = 0; step < 10; step++) begin
+      ring_period_ns = 4.95 + 0.01 * step;
+      for (int delay = 13; delay <= 22; delay++) begin
+        count++;
+        written = {8'(count), 24'h46_9BDF};
+        arm_refill();
+        fork
+          ring_access(make_header(OP_COMMAND, 3'd5, 9'd1), 32'h0, EXPECT_LOST_OR_ANY, returned, lost);
+          begin
+            waited = 0;
+            while (lookup_ready && waited < 2000) begin
+              @(core_sampled);
+              waited++;
+            end
+            if (lookup_ready) begin
+              fail("the REFILL did not lower lookup_ready");
+            end
+            wait_ring_cycles(delay);
+            ring_reset_pulse(8);
+          end
+        join
+        wait_ring_ready();
+        if (count % 2 == 0) begin
+          ring_read(5, 1);
+        end
+        ring_write(5, 1, written);
+        ring_read(5, 1);
+        waited = 0;
+        while (!lookup_ready && waited < 2000) begin
+          @(core_sampled);
+          waited++;
+        end
+        if (!lookup_ready) begin
+          fail("lookup_ready did not rise after the REFILL");
+        end
+      end
+    end
+    ring_period_ns = RING_PERIOD_NS;
+    check_counters();
+  endtask
+
   // RUN: RING RESET ALONE
 
   task automatic run_ring_reset();
@@ -2638,6 +2695,7 @@ module fcu_top_tb;
       "one_bank":    run_one_bank();
       "large_k":     run_large_k();
       "config":      run_config();
+      "refill_cut":  run_refill_cut();
       default:       fail({"unknown test ", test_name});
     endcase
 
