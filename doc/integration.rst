@@ -538,10 +538,11 @@ netlists of every level of clean_10 with ``test_mode``, ``scan_en`` and
 both resets held high at 100 MHz.
 
 In capture one ``clk`` pulse clocks the core and ring flops of each instance,
-so the ring node's handshake paths become paths of one clock. Their hold in
-that state is not yet checked in sign-off (``capture_hold`` under Known
-limits), and the capture SDC of the hand-off gives the constraints that the
-flat script now times.
+so the ring node's handshake paths become paths of one clock. Their hold
+is checked by the capture sessions of the flat timing script, at SS and FF
+across the levels, and by each level's capture timing alone, with the
+capture SDC of the hand-off. What both measured is under Flat timing, in
+the capture rows and the line below the table.
 
 Physical
 --------

@@ -60,8 +60,8 @@ Core reset alone (``rst_n`` low, ring running):
 Ring reset alone (``ring_rst_n`` low, core running):
 
 - Every ring node and ring station is cleared, and a packet in flight is lost.
-- ``ring_in_ready`` is low from the synchronized ring reset until 8
-  ``ring_clk`` cycles after it ends.
+- ``ring_in_ready`` is low from the synchronized ring reset until the 11th
+  ``ring_clk`` edge after ``ring_rst_n`` rises.
 - The core keeps its configuration and its traffic. A core access already
   started completes in the core, and its acknowledge is discarded.
 
@@ -231,6 +231,12 @@ With LANES = 2 the same holds. Each lane serves two banks, so the tile
 sustains one beat every four cycles, although its skid buffer can still take
 two beats two cycles apart.
 
+In a tile with ``level_ready`` high and no earlier beat in progress, a
+depth beat taken at edge n raises ``level_valid`` at edge n + 10 at
+LANES = 4 and at edge n + 12 at LANES = 2. A beat taken in the other phase of the lanes' two-cycle slot,
+which can happen once ``depth_ready`` has been held low, raises it one edge
+earlier.
+
 Broadcast cells
 ---------------
 
@@ -242,7 +248,13 @@ Slot i of a beat maps to slot i (or 4+i) with valid = changed. A slot with
 valid = 0 is all zero, tile bits included, and a cell is only sent with at
 least one valid slot. The first beat is taken from the first waiting tile at
 or after the round-robin pointer, the second from the next waiting tile after
-that, and the pointer then moves to the tile after the last one served.
+that, never the first tile again, and the pointer then moves to the tile
+after the last one served.
+
+With ``bcast_ready`` high and no other tile waiting, a depth beat taken at
+the top port at edge n raises ``bcast_valid`` with its cell at edge n + 12
+at LANES = 4, one edge after the top takes the level beat (n + 11 in the
+other slot phase under Level beats).
 
 The levels of one queue of one tile leave in the order in which that tile
 reported them. The order between tiles is free. No level beat is lost or
@@ -262,7 +274,9 @@ receive station alone, so during a REFILL the top still takes up to two cells
 and applies them after the refill.
 
 Each level is mapped through ``LEVEL_MAP`` to a 4-bit weight, and that weight
-replaces the field of its bundle in the destination's word. Weights sit in
+replaces the field of its bundle in the destination's word. After a core
+reset or a REFILL every field holds the level-0 weight until a cell for it
+arrives, so the senders must send their current levels again. Weights sit in
 four banks of 256 words: bank dest[1:0], word dest[9:2], bundle b in bits
 [4b+3:4b].
 
@@ -287,10 +301,9 @@ four banks of 256 words: bank dest[1:0], word dest[9:2], bundle b in bits
   the first entry of its cell when it is the second, its own read, and the
   reads of up to two later entries, which can go ahead of its write. With the
   station, the skid buffer and the queue full that is at most 37 operations,
-  so every level is written by edge n + 629. The count assumes that the lane
-  has work until the write. A lane can also wait without work while another
-  lane's full queue holds the next cell in the skid buffer, and that case is
-  not part of the derivation.
+  so every level is written by edge n + 629 while its lane has work until the
+  write. A lane can also wait without work while another lane's full queue
+  holds the next cell in the skid buffer. No bound is derived for that case.
 
 Lookups
 -------
@@ -311,12 +324,12 @@ own ready shows at that moment. ``result_bundle`` is meaningful only while
 - Field by field, for level i of a cell accepted at the top port at edge n
   (see Latency under Received cells and weights):
 
-  ============ ============== ========================== =================
-  Level i      Never seen     Always seen, uncontended   Always seen
-  ============ ============== ========================== =================
+  ============ ============== ========================== ===================================
+  Level i      Never seen     Always seen, uncontended   Always seen, while the lane has work
+  ============ ============== ========================== ===================================
   0 to 3       n >= m - 2     n <= m - 3                 n <= m - 628
   4 to 7       n >= m - 3     n <= m - 4                 n <= m - 628
-  ============ ============== ========================== =================
+  ============ ============== ========================== ===================================
 
   Uncontended has the meaning of the Latency rule, and there the outcome is
   fixed for every field. Between the two columns that apply, the lookup may
@@ -389,6 +402,9 @@ them unchanged.
 - Only one packet may be outstanding. The master sends a packet only while
   ``ring_in_ready`` is high, and the next one only after the last flit of the
   previous one has returned. Flits of one packet may have gaps.
+- The master may cut a packet short with a new header, which discards the
+  incomplete packet (it never returns). Data flits sent outside a packet
+  are dropped.
 - The top's entry register takes every flit offered outside its own reset.
   The master therefore withdraws ``ring_in_valid`` when it asserts
   ``ring_rst_n``, offers no flit while ``ring_in_ready`` is low, and ignores

@@ -84,8 +84,8 @@ sees the synchronized core-ready flag low.
 A ring reset alone clears the ring pipeline and every node. A packet in
 flight is lost and the master must send it again. The core keeps its
 configuration, and a core access in progress completes with its acknowledge
-discarded. ``ring_in_ready`` stays low for 8 ring cycles after the top node's
-synchronizer releases, so no node is still in reset when the first header
+discarded. ``ring_in_ready`` rises at the 11th ``ring_clk`` edge after
+``ring_rst_n`` rises, so no node is still in reset when the first header
 arrives.
 
 Release bounds. In func each reset is bounded from its top pin to every
@@ -95,8 +95,8 @@ sees a release in the same core cycle and leaves reset at most one cycle of
 its clock after the others, which is the synchronizer's own uncertainty. Any
 order within that spread is safe: a tile sends nothing for the 64 cycles of
 its RAM initialization after its core release, the top's readies include
-the partitions', and the top node holds ``ring_in_ready`` low for 8 ring
-cycles after its ring release, which covers every node's release.
+the partitions', and the top node holds ``ring_in_ready`` low until the
+11th ring edge after the port rises, which covers every node's release.
 
 In shift the resets reach the first stages as data that the scan flops do
 not sample, so their hold check there is left out. The hold buffers that the
@@ -668,8 +668,11 @@ wrapper, with the test enable on ``scan_en``.
 In scan capture (``test_mode`` = 1, ``scan_en`` = 0) one ``clk`` pulse
 clocks both the core and the ring flops, so the handshake paths between them
 become paths of one clock. They need a hold check in that state and an
-arrival target for the ring tree in test mode. This is planned with the
-clock tree work and is open until then.
+arrival target for the ring tree in test mode. Both are built. In test mode
+the ring tree is balanced to the core tree's target (section Clock plan),
+each level repairs its capture hold after its tree, and the flat timing
+script times capture at SS and FF across the levels. A capture hold miss
+fails that script and stands in the pending list.
 
 Verification
 ------------
@@ -687,13 +690,15 @@ Verification
   update intervals. An uncontended run prints the level write latency.
 - fcu_tile and fcu_link_select each have a bench of their own for coverage
   and mutants.
-- The project's own scripts that exist are the scan flush through every
-  chain, the four-state reset check in Icarus, the refresh period at both
-  values of LANES, and the floorplan and scan check (utilization, keep-out,
-  pin sides, macro orientation, chains and routing layers). Scripts for flat
-  timing across the levels, insertion and skew, hold-buffer area, SLVT
-  share, the budgets in every placed context, channel widths and the summed
-  drop are still to be written.
+- The project's own scripts are the scan flush through every chain, the
+  four-state reset check in Icarus, the refresh period at both values of
+  LANES, the floorplan and scan check (utilization, keep-out, pin sides,
+  macro orientation, chains and routing layers), flat timing across the
+  levels in func, shift and capture with insertion, skew and the budgets in
+  every placed context (tests/flat), and the physical targets on the final
+  layouts: hold-buffer area, SLVT share, utilization, keep-out, channel
+  widths, pin sides, clock slew, the summed clock power and the summed drop
+  (tests/targets).
 
 RTL freeze
 ----------
