@@ -703,12 +703,15 @@ Verification
 RTL freeze
 ----------
 
-The RTL is frozen at commit 175d8e2, the last commit that changed ``rtl/``.
-Coverage met the 90% bar for lines and branches at every level without an
+The RTL was frozen at commit 175d8e2. Each later change came from a failing
+test or a report and is recorded in the run records. The last is commit
+5d8323f, where the ring core access no longer gives a completion to a
+request that rises in the finishing cycle (runs/ring_refill_cut.rst).
+Coverage meets the 90% bar for lines and branches at every level without an
 exclusion (fcu_tile 98.5% and 97.6%, fcu_link_select 98.4% and 97.4%,
-fcu_top 98.9% and 96.9%, from the benches of ``make ci``). A later change to
-the RTL needs a reason from a report, a review or a failing test, and is
-recorded with it in the run records.
+fcu_top 99.2% and 97.3%, from the benches on the RTL of 5d8323f). A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and is recorded with it in the run records.
 
 Targets
 -------

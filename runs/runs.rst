@@ -132,6 +132,8 @@ cand_1 flat        d7f83b8 every level      flat timing +20.6 func   0          
 cand_2             effc77a fcu_top          ECO stopped not read     not read     not read   0 (GRT)  n/a   n/a
 clock_eco_t1       dc6ac99 fcu_top          ECO stopped not read     not read     not read   n/a      0     n/a
 clock_eco_t3b      d3435d9 fcu_top          clock ECO   not read     not read     not read   n/a      0     n/a
+refill_cut_before  75767d5 fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
+refill_cut_after   5d8323f fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:
@@ -154,6 +156,7 @@ Records:
 - Closure round 7: the tiles' rst_n budget in shift, and the signed-off run clean_7 (closure_round7.rst)
 - Clock power of release 1.1 by part, from clean_8, a first candidate at every level, exp_1, the release 1.2 candidate clean_9 with its clock branch and budget miss, and release 1.2, clean_10 (clock_power.rst, release.rst)
 - Clock balance of release 1.2: what sets the latest and earliest branch and tile arrivals in clean_10, the trials tile_trunk_1 to tile_trunk_8 of a drawn trunk and new delay chains, the candidates cand_1 and cand_2, the routed ECO's swaps on clock cells, and the routed clock ECO (trials clock_eco_t1 to clock_eco_t3b) (clock_balance.rst)
+- Ring core access: a request that meets the end of a cut REFILL, the bench before and after the mend, and the layout run clean_11 of the mended RTL (ring_refill_cut.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the
