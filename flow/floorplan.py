@@ -36,6 +36,7 @@ LEVELS = {
         "macro": "fakeram7_64x28",
         "macro_count": 4,
         "halo": (1.08, 0.54),
+        "core": (62.208, 124.74),
     },
     "fcu_link_select": {
         "utilization": 0.52,
@@ -43,6 +44,7 @@ LEVELS = {
         "macro": "fakeram_256x64",
         "macro_count": 4,
         "halo": (1.08, 0.54),
+        "core": (99.36, 88.02),
     },
     "fcu_top": {
         "tile": "fcu_tile",
@@ -158,6 +160,17 @@ def partition_outline(level, counts, sizes, report):
                      * (height_for(width) + 2 * CORE_MARGIN))
     core_height = height_for(core_width)
 
+    # Held outline
+    # The top's floorplan, its bump feed points and the partition budgets rest
+    # on the outline that this search gave for release 1.2, and a netlist that
+    # changes by a fraction of a percent can move the search to another shape.
+    # The outline is therefore held, and a netlist that no longer fits fails.
+    searched = (core_width, core_height)
+    core_width, core_height = plan["core"]
+    if core_width * core_height < core_area or core_height < least_height:
+        sys.exit(f"floorplan.py: {level} needs {core_area:.1f} um2 of core, and the held "
+                 f"outline {core_width} x {core_height} um gives {core_width * core_height:.1f}")
+
     total, slvt = slvt_share(counts)
     report += [
         f"level                     {level}",
@@ -171,7 +184,8 @@ def partition_outline(level, counts, sizes, report):
         f"({macro_width} x {macro_height} um) = {macro_area:.1f} um2",
         f"utilization target        {100 * plan['utilization']:.0f}%",
         f"core area needed          {core_area:.1f} um2",
-        f"core outline              {core_width:.3f} x {core_height:.3f} um "
+        f"core outline searched     {searched[0]:.3f} x {searched[1]:.3f} um",
+        f"core outline held         {core_width:.3f} x {core_height:.3f} um "
         f"({core_width * core_height:.1f} um2)",
         f"expected utilization      "
         f"{100 * (standard_final + macro_area) / (core_width * core_height):.1f}% "
