@@ -19,3 +19,6 @@ export ECO_HOLD_MARGIN = 10
 # and sign-off at -1.3 ps (tile_r12), so its routing and extraction drift by
 # about 5 ps against its 5 ps aim. The tile's setup aim is 15 ps.
 export ECO_SETUP_MARGIN = 15
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_pre.tcl
