@@ -16,6 +16,14 @@ Release 1.1 (commit cbb641d, run clean_8) stays buildable from its commit,
 and the README names both releases. What remains weak is listed under Known
 limits.
 
+Release 1.2 has a fault in the ring core access of every ring node. A
+request that rises in the core cycle in which a REFILL cut by a ring reset
+finishes takes the REFILL's acknowledge, so its access returns status ok
+and is never done (runs/ring_refill_cut.rst). Commit 5d8323f mends it on
+main, and the interface is unchanged. Main's layout of the mended RTL is
+not signed off yet, so no release carries the mend, and every figure below
+is release 1.2's.
+
 Run clean_10 built the layouts of release 1.2 with ``make -j2 layout
 NUM_CORES=6`` of commit 735ef06, in a fresh clone with an empty ``build/``
 and the specification's locked limits beside it, from 04:05 to 06:29 UTC on

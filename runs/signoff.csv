@@ -24,7 +24,7 @@ fcu_tile,power_mw,19.7041
 fcu_tile,setup_slack_ns,0.015324
 fcu_tile,synth_cells,25980
 fcu_tile,timed_endpoints,16296
-fcu_tile,wire_length_um,211756
+fcu_tile,wire_length_um,221847
 fcu_top,bench_level_write_cycles,5
 fcu_top,bench_lookup_interval_cycles,1
 fcu_top,bench_refresh_cycles,128
