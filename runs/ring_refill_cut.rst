@@ -1,5 +1,5 @@
 Ring core access: a request that meets the end of a cut REFILL
-=============================================================
+==============================================================
 
 The specification's interface, section Configuration ring, says that after
 a ring reset that cut a long access the core finishes the old access
@@ -63,3 +63,103 @@ fcu_tile         13 of 13   98.5%   97.6%    27 of 30, 20 of 20
 fcu_link_select  14 of 14   98.4%   97.4%    29 of 30, 20 of 20
 fcu_top          16 of 16   99.2%   97.3%    30 of 30, 19 of 20
 ================ ========== ======= ======== ==================================
+
+Layout of the mended RTL
+------------------------
+
+Every level was laid out again with release 1.2's flow, in a fresh clone
+with an empty ``build/`` and the specification's locked limits beside it,
+with ``make -j3 signoff NUM_CORES=6``.
+
+- clean_11 (commit 5d8323f, from 14:33 UTC on 2026-12-29) stopped after six
+  minutes in the tile's power grid:
+
+  .. code-block:: text
+
+     Error: pdn.tcl, 9 expected both kinds of RAM supply via, found: via4_5_216_96_2_1_250_58
+
+  The mended RTL synthesized to 25,761 tile cells against clean_10's 25,980
+  and 9,657 link select cells against 9,700. The outline search of
+  flow/floorplan.py then chose other shapes (tile die 65.664 x 123.66 um
+  against 64.368 x 126.9 um, link select 100.656 x 90.72 um against
+  101.52 x 90.18 um). On the new tile outline no M5 strap covered a RAM
+  supply pin only in part, so the second kind of via that
+  flow/fcu_tile/pdn_post.tcl trims was missing. A new partition outline
+  would also move the top's floorplan, its bump feed points and the
+  partition budgets, so commit 19c0690 holds both outlines at release 1.2's,
+  and the script fails when a netlist needs more core than the held outline
+  gives at its utilization (the tile needs 7,714.8 of 7,759.8 um2).
+- clean_12 (commit 19c0690, from 15:08) built the link select to GDS and
+  stopped in the tile's global route:
+
+  .. code-block:: text
+
+     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+  The first route ended without overflow after its extra rounds, with the
+  congestion of the early rounds at the two ends of the RAM column (y 48 and
+  y 72 to 78 um, x 40 to 62 um), where the north-south routes pass round the
+  RAMs. The reroute after hold repair (79 buffers) left one GCell at each
+  end one track over capacity (capacity 20, usage 21 vertical at
+  x 46.2, y 76.4 um; 17 and 18 horizontal at x 44.5, y 48.5 um), and the
+  stock stage stops on any overflow in an incremental route. Commit c41b532
+  lets the tile's incremental routes pass such residue to the detailed
+  router. The first route must still end clean.
+- clean_12 was then resumed in the same clone at commit c41b532 (16:23).
+  The link select's layout, whose inputs are the same at both commits, was
+  kept, and the tile and the top were built again from synthesis.
+
+Results of clean_12
+-------------------
+
+clean_12 ended at 19:46:16 UTC and exited 2. The link select passed, and the
+tile and the top failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcu_link_select: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fcu_tile (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fcu_top (not signed off): 27 passed; failed: slack, levels, record; not applicable: frozen, antenna, rebuilt, faults
+   FLAT FAIL (20 failed; build/flat/summary.txt)
+
+============================== ==================== ====================
+Figure                         clean_10 (release)   clean_12
+============================== ==================== ====================
+fcu_tile setup, hold           +15.3, +10.0 ps      +11.8, +10.0 ps
+fcu_tile clock slew at TT      within 60 ps         111 ps at 1 pin,
+                                                    61.5 ps at 3 more
+fcu_link_select setup, hold    +110.2, +4.4 ps      +104.6, +5.1 ps
+fcu_top setup, hold            +41.4, +12.7 ps      -2.9, +15.0 ps
+fcu_top cell area              910.1 um2            1,080.6 um2
+fcu_top wire length            136,773 um           205,680 um
+Flat setup at SS, func         +24.2 ps             -51.1 ps
+Flat hold at FF                +5.0 ps              +5.1 ps
+Insertion, skew at SS          527.1, 90.6 ps       521.0, 105.0 ps
+Insertion, skew at FF          326.2, 64.7 ps       324.9, 84.1 ps
+Budgets broken in context      0 of 986             10 of 996 (func SS)
+Hold buffers, design           3.27%                3.26%
+Clock power, hierarchy (TT)    8.180 mW             8.415 mW
+Summed drop, VSS and VDD       2.695%, 2.457%       2.692%, 2.456%
+============================== ==================== ====================
+
+Every other project check passed: the physical targets, the scan flush on
+16, 16 and 88 chains, and the four-state reset check at every level.
+
+- The tile's clock slew miss lies on one gated leaf net. The far register
+  of ``gen_lane[2].u_lane.u_difference_gate.u_icg_copy63`` sees 111 ps at TT
+  against 60 ps. The net carries 24.4 fF and 4.3 kOhm at TT, and its five
+  registers spread from x 25.9 to 49.5 um and y 48.6 to 61.3 um. The far
+  register stands at the lower end of the RAM column, where the global
+  route was congested (above). Three registers of ``u_depth_buffer`` are
+  1.5 ps over at 61.5 ps.
+- The flat setup misses and the broken budgets lie at u_tile0 and u_tile1,
+  on the scan inputs and the level outputs between the tiles and the top.
+  The top's cell area rose by 19% and its wire length by 50% against
+  clean_10 with the same flow and floorplan. The tile's pins are placed by
+  the flow's pin placer from its own placement, so a new tile netlist can
+  move them, and that is the first suspect. It was not traced in this run.
+- The top's record is not renewed, because the cause of its change is not
+  known. The tile's wire length (221,847 um) is renewed in runs/signoff.csv.
+
+Every miss stands in signoff/pending. Main is not signed off, and release
+1.2 (clean_10) stays the signed-off release.

@@ -134,6 +134,12 @@ clock_eco_t1       dc6ac99 fcu_top          ECO stopped not read     not read   
 clock_eco_t3b      d3435d9 fcu_top          clock ECO   not read     not read     not read   n/a      0     n/a
 refill_cut_before  75767d5 fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
 refill_cut_after   5d8323f fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
+clean_11           5d8323f fcu_tile         floorplan   n/a          n/a          n/a        n/a      n/a   n/a
+clean_12           19c0690 fcu_link_select  signoff run +104.6 func  0            +5.1       0 (GRT)  0     1,726
+clean_12           19c0690 fcu_tile         global rte  not read     not read     not read   2 (incr) n/a   n/a
+clean_12           c41b532 fcu_tile         signoff run +11.8 func   0            +10.0      2 (incr) 0     3,774
+clean_12           c41b532 fcu_top          signoff run -2.9 func    -5.4         +15.0      not read 0     1,081
+clean_12 flat      c41b532 every level      flat timing -51.1 func   -158.3       +5.1       n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:

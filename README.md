@@ -36,18 +36,26 @@ drop and the summed clock power); the scan flush of every chain (16, 16 and
 88 chains at the three levels); and the four-state reset check. `make
 handoff` then built every hand-off view from clean_10's final databases.
 
-**Main is not signed off.** The commits after release 1.2 draw the top's
-clock trunk by script from the `clk` port to the tiles' branch buffers,
-balance with HB4 delay stages and a BUFx4 trim, spread u_link_select's first
-scan pins, and add the release 1.3 clock goals as a project check
-(tests/targets/goals.py, `make goals`). Candidate run cand_1 of commit
-d7f83b8 gave SIGNOFF PASS at fcu_tile and fcu_link_select and SIGNOFF FAIL
-at fcu_top. Its tile branches arrive within 8.0 ps of each other, the top
-holds 51 delay stages instead of 148, and the hierarchy's clock power is
-8.057 mW. But the top's own register groups came out up to 55 ps off their
-target, so the hierarchy skew at SS is 112.6 ps, over the 100 ps limit
-(runs/clock_balance.rst). Every miss stands in `signoff/pending`. The
-figures below stay those of release 1.2.
+**Main is not signed off.** Release 1.2's ring core access has a fault. A
+request that rises in the core cycle in which a REFILL cut by a ring reset
+finishes takes the REFILL's acknowledge, so its access returns status ok
+and is never done. Commit 5d8323f mends it in every ring node, and the top
+bench's run refill_cut, which fails on release 1.2's RTL, passes. Main
+builds with release 1.2's flow, with two changes. The partition outlines
+are held at release 1.2's (commit 19c0690), and the tile's incremental
+global routes pass their overflow to the detailed router (commit c41b532).
+Run clean_12 laid out every level of the mended RTL in a fresh clone with
+the locked limits beside it, from 15:08 UTC on 2026-12-29 at 19c0690, and
+was resumed in the same clone at c41b532 at 16:23, keeping the link
+select's layout. It ended at 19:46 with SIGNOFF PASS at fcu_link_select and
+SIGNOFF FAIL at fcu_tile (clock slew of 111 ps against 60 ps at TT on one
+gated leaf net) and at fcu_top (setup -2.9 ps at SS, the tile's verdict,
+and the record). Flat timing failed too, with setup at -51.1 ps and 10
+broken budgets at u_tile0 and u_tile1 and a skew of 105.0 ps at SS. The
+top's cell area rose by 19% and its wire length by 50% with the same flow
+and floorplan, and that has not been traced (runs/ring_refill_cut.rst).
+Every miss stands in `signoff/pending`. The figures below stay those of
+release 1.2, with clean_12's in their own column.
 
 Release 1.1 is commit cbb641d (run clean_8, one `make signoff` from a clean
 clone) and stays buildable from that commit. Release 1.0 (commit 20f9d23,
@@ -56,23 +64,24 @@ from clean_10, with release 1.1's beside them where they changed. Every
 timing figure is an estimate, since the SRAM views are typical only, and
 every drop figure rests on the assumed RAM power. The pictures in
 doc/images are clean_10's layouts, apart from
-fcu_top_cand_1_final.png, which is cand_1's top.
+fcu_top_cand_1_final.png, which is the top of a clock balance candidate
+(runs/clock_balance.rst).
 
 ## Targets
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.3 ps, hold +10.0 ps; fcu_link_select +110.2 and +4.4 ps; fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps at SS in func, hold +5.0 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +10.0 ps, fcu_link_select +4.4 ps, fcu_top +14.7 ps | clean_10 |
-| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 527.1 ps at SS, 399.1 ps at TT, 326.2 ps at FF (release 1.1: 484.2 ps at SS) | clean_10 flat |
-| Skew across the hierarchy | 100 ps | 90.6 ps at SS, 71.7 ps at TT, 64.7 ps at FF (release 1.1: 85.7 ps at SS) | clean_10 flat |
-| Hold buffers | under 8% of cell area | 3.27% of the design's cell area; fcu_tile 2.77%, fcu_link_select 5.89%, fcu_top 6.48% | clean_10 targets |
-| SLVT cells | at most 25% | 5.72% of cells (fcu_tile 5.31%, fcu_link_select 9.22%, fcu_top 6.63%) | clean_10 targets |
-| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.427% (VSS), fcu_top 2.267% (VSS); summed 2.695% on VSS and 2.457% on VDD, both over u_link_select | clean_10 |
-| Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write |
-| Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload |
-| Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload |
-| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.180 mW, 28.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_10 targets |
-| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +110.2 ps | clean_10 |
+| Target | Limit | Release 1.2 | Run | Main, clean_12 (c41b532) |
+|---|---|---|---|---|
+| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.3 ps, hold +10.0 ps; fcu_link_select +110.2 and +4.4 ps; fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps at SS in func, hold +5.0 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +10.0 ps, fcu_link_select +4.4 ps, fcu_top +14.7 ps | clean_10 | Missed. fcu_tile +11.8 and +10.0 ps, fcu_link_select +104.6 and +5.1 ps, fcu_top -2.9 and +15.0 ps. Flat: setup -51.1 ps at SS in func, hold +5.1 ps at FF in func, shift and capture. Capture alone at FF: +9.3, +5.1 and +14.2 ps |
+| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 527.1 ps at SS, 399.1 ps at TT, 326.2 ps at FF (release 1.1: 484.2 ps at SS) | clean_10 flat | 521.0 ps at SS, 395.1 ps at TT, 324.9 ps at FF |
+| Skew across the hierarchy | 100 ps | 90.6 ps at SS, 71.7 ps at TT, 64.7 ps at FF (release 1.1: 85.7 ps at SS) | clean_10 flat | Missed at SS: 105.0 ps. 91.1 ps at TT, 84.1 ps at FF |
+| Hold buffers | under 8% of cell area | 3.27% of the design's cell area; fcu_tile 2.77%, fcu_link_select 5.89%, fcu_top 6.48% | clean_10 targets | 3.26% of the design's cell area; fcu_tile 2.85%, fcu_link_select 5.83%, fcu_top 4.85% |
+| SLVT cells | at most 25% | 5.72% of cells (fcu_tile 5.31%, fcu_link_select 9.22%, fcu_top 6.63%) | clean_10 targets | 5.92% of cells (fcu_tile 5.52%, fcu_link_select 8.03%, fcu_top 8.87%) |
+| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.427% (VSS), fcu_top 2.267% (VSS); summed 2.695% on VSS and 2.457% on VDD, both over u_link_select | clean_10 | fcu_tile 0.418%, fcu_link_select 0.426%, fcu_top 2.266%; summed 2.692% on VSS and 2.456% on VDD (estimate) |
+| Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write | 5 cycles |
+| Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload | 128 cycles |
+| Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload | 1.00 and 1.00 cycles each |
+| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.180 mW, 28.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_10 targets | 8.415 mW (estimate) |
+| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +110.2 ps | clean_10 | one cycle; fcu_link_select setup +104.6 ps |
 
 ## Levels
 
@@ -104,8 +113,8 @@ Python 3, and rumur from Debian for the protocol models. Build results go to
 | `make branches` | Writes the top's clock branch structure (tests/flat/branches.py) from its final database, with the delays of the flat latency tables, into `build/flat/branches.rst`, after `make signoff` |
 | `make pin-gcells` | Writes the global route usage round u_link_select's clock and first scan pins and the rule of every partition clock branch net (tests/flat/pin_gcells.tcl) from the top's databases into `build/flat/pin_gcells.txt`, after `make signoff` |
 | `make clock-power` | Splits the clock power of every level by part (tests/power/breakdown.py: gates, buffers, wire and load pins, with each gate group's enable duty) into `build/power`, after `make signoff` |
-| `make own-checks` | Flat timing in func, shift and capture with insertion, skew, the latency table and budgets in context (tests/flat), the physical targets, the summed drop and the summed clock power (tests/targets), the release 1.3 clock goals (tests/targets/goals.py), the scan flush on the final netlists and the four-state reset check, on the results of `make signoff` |
-| `make goals` | The release 1.3 clock goals alone (hierarchy skew, tile branch spread, insertion, TT and FF against release 1.2, delay stages, clock power) into `build/goals`, after `make own-checks`. A goal listed in `signoff/pending` under its key reads OPEN |
+| `make own-checks` | Flat timing in func, shift and capture with insertion, skew, the latency table and budgets in context (tests/flat), the physical targets, the summed drop and the summed clock power (tests/targets), the scan flush on the final netlists and the four-state reset check, on the results of `make signoff` |
+| `make goals` | The clock balance goals of a later release (hierarchy skew, tile branch spread, insertion, TT and FF against release 1.2, delay stages, clock power) into `build/goals`, after `make own-checks`. They are not requirements and not part of `make own-checks`. A goal listed in `signoff/pending` under its key reads OPEN |
 | `make place` | Synthesis, floorplan, power grid, scan and placement of every level. The top is placed on the partitions' final layouts, so placing it builds them first |
 | `make bench` | Benches, coverage and mutants of every level through `signoff` |
 | `make model` | The two Murphi models (outside CI, under a minute each) |
@@ -138,32 +147,20 @@ pins the benches to 3 threads each and the early syntheses to 2.
 
 ## Open items
 
-`signoff/pending` lists what cand_1 (commit d7f83b8) missed: hold at FF of
--2.6 and -4.3 ps and one port skew of 55.2 ps at the top, the top's record,
-flat skew of 112.6 ps, capture hold of -5.4 ps at the top and the top's
-hold buffer share of 8.49%. Release 1.2 (050deb6) met all of them. The
-clock power work, from release 1.1 to release 1.2, is in
-runs/clock_power.rst.
+`signoff/pending` lists clean_12's misses with their figures: the tile's
+clock slew at TT, the top's setup at SS with its levels and record rows,
+and the flat setup, skew and partition budgets. What follows is to trace
+the top's growth in cell area and wire length against clean_10 (the tile's
+pins, which the flow's pin placer orders from the tile's own placement, are
+the first suspect), to bring the tile's gated leaf net under the slew
+limit, and to lay out every level again.
 
-Release 1.3 has not been built. Its goals (tests/targets/goals.py) and
-cand_1's figures:
-
-| Goal at SS in func unless stated | Release 1.2 | cand_1 | Met |
-|---|---|---|---|
-| Hierarchy skew at most 70 ps | 90.6 ps | 112.6 ps | no |
-| Tile branch arrivals within 10 ps | 35.8 ps | 8.0 ps | yes |
-| Insertion at most 500 ps | 527.1 ps | 520.2 ps | no |
-| TT skew and insertion no worse | 71.7 / 399.1 ps | 78.0 / 379.5 ps | skew no |
-| FF skew and insertion no worse | 64.7 / 326.2 ps | 67.2 / 307.9 ps | skew no |
-| Delay stages at the top at most 74 | 148 | 51 | yes |
-| Clock power at most 8.180 mW | 8.180 mW | 8.057 mW | yes |
-
-The causes of release 1.2's spread, eight trials at global route and the two
-candidates are in runs/clock_balance.rst. The tiles now meet, and what
-remains is the balance of the top's own register groups, which moves by 10
-to 50 ps with every reroute on global routes and needs its last step on the
-routed database. A second candidate (cand_2, commit effc77a) stopped in the
-routed ECO at a slew buffer and was taken back out of main.
+The clock balance work towards a later release (a drawn trunk from the
+`clk` port, HB4 delay chains, a clock ECO on the routed top and spread scan
+pins at u_link_select) stands at commit d3435d9 and is not in main's flow.
+Its candidate cand_1 missed the hierarchy skew limit (112.6 ps), and the
+routed clock ECO was never run in a whole layout. Causes, trials and
+figures are in runs/clock_balance.rst, and its goals stay as `make goals`.
 
 The design's known weaknesses:
 
@@ -174,14 +171,14 @@ The design's known weaknesses:
   global route row inside the partition's edge, so each net to a south pin
   of the partition reaches it from the row below. `clk` stands at x 146.7
   um of the top with no other pin within 2 um, and its branch net keeps the
-  clock rule. Since d7f83b8 `scan_in[0]`, `scan_en` and `scan_out[0]`
-  stand in spans of their own at x 114.3, 119.7 and 125.1 um (cand_1), but
-  the row below the edge is still full on M3, M5 and M7 at each of them.
+  clock rule. `scan_in[0]`, `scan_en` and `scan_out[0]` still meet at
+  x 118 um on the default rule.
 - The routed ECO's slew buffers can stop the run: in cand_2 the lookup
   after the first slew buffer, at the die's south edge, found no net on its
-  load pin (flow/eco.tcl). This was not fixed.
-- The top's HB4 delay stages count as hold buffers in the targets, since
-  every HB cell does.
+  load pin (flow/eco.tcl). Main's flow still has that lookup. Its fix, at
+  commit dc6ac99, came with the clock balance work and is not in main.
+- The tile's incremental global routes pass their overflow to the detailed
+  router (flow/fcu_tile/grt_pre.tcl). The first route must end clean.
 - The ECO keeps capture hold through a hold buffer by taking the loss that
   the flow's own mode reads off the capture figure of the routed database.
   This assumes that a step costs every path through the buffer the same.
