@@ -30,21 +30,25 @@ puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
 # CLOCK_GATE_FANOUT, or spread over more than CLOCK_GATE_SPAN um of half
 # perimeter, is copied, each copy taking a compact group of them. Every gate
 # is sized to CLOCK_GATE_CELL and placed at the middle of its group.
-# A group whose middle lies on a macro is split too, since its members lie
-# on two sides of the macro. In clean_3 one gate copy of the tile served
-# four registers beside the state RAMs' pin edge and four below the RAMs;
-# its middle fell on a RAM, legalization put it below, and the router took
-# its leaf round the crowded pin edge through 134 um of wire for 33 um of
-# half perimeter, 140 ps of slew at TT against 60 ps.
+# A group whose box overlaps a macro is split too, since its members lie
+# on two sides of the macro or round its corner. In clean_3 one gate copy of
+# the tile served four registers beside the state RAMs' pin edge and four
+# below the RAMs; its middle fell on a RAM, legalization put it below, and
+# the router took its leaf round the crowded pin edge through 134 um of wire
+# for 33 um of half perimeter, 140 ps of slew at TT against 60 ps. Splitting
+# only on the middle left clean_12's copy63 of the tile, whose middle lay
+# west of the RAMs and one of whose five registers lay under the lowest
+# RAM's pin corner: the router took that leaf west to x 7 um and down to
+# y 35 um and back, 111 ps at TT.
 set ::macro_boxes {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] isBlock] } {
     lappend ::macro_boxes [$inst getBBox]
   }
 }
-proc on_macro { x y } {
+proc on_macro { x_min y_min x_max y_max } {
   foreach box $::macro_boxes {
-    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+    if { $x_max >= [$box xMin] && $x_min <= [$box xMax] && $y_max >= [$box yMin] && $y_min <= [$box yMax] } {
       return 1
     }
   }
@@ -53,13 +57,15 @@ proc on_macro { x y } {
 proc split_sinks { sinks } {
   set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
   set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
-  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
-  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set x_max [tcl::mathfunc::max {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set y_max [tcl::mathfunc::max {*}$ys]
+  set width [expr { $x_max - $x_min }]
+  set height [expr { $y_max - $y_min }]
   set span [expr { double($width + $height) / [[ord::get_db_block] getDbUnitsPerMicron] }]
-  set middle_x [expr { [tcl::mathfunc::round [::tcl::mathop::+ {*}$xs]] / [llength $xs] }]
-  set middle_y [expr { [tcl::mathfunc::round [::tcl::mathop::+ {*}$ys]] / [llength $ys] }]
   if { [llength $sinks] <= $::env(CLOCK_GATE_FANOUT) && $span <= $::env(CLOCK_GATE_SPAN)
-       && ([llength $sinks] == 1 || ![on_macro $middle_x $middle_y]) } {
+       && ([llength $sinks] == 1 || ![on_macro $x_min $y_min $x_max $y_max]) } {
     return [list $sinks]
   }
   set axis [expr { $width > $height ? 1 : 2 }]
