@@ -95,6 +95,58 @@ foreach tile {u_tile0 u_tile1 u_tile2 u_tile3} {
     }
   }
   puts "$station: $moved cells between it and $tile moved beside the pins"
+
+  # Synthesis also leaves each station register's load enable outside the
+  # station, as two cells in front of its D pin that the packer's take signal
+  # selects. In clean_12 the placer put all of them beside the packer, 30 to
+  # 211 um east of their registers, and each level bit ran from the tile east
+  # and back: 716 ps at u_tile0's level_data[28] against the 640 ps budget,
+  # and 69,000 um more wire at the top than in clean_10. The cells that feed
+  # only a station register, or only such cells, are moved beside it.
+  set fed 0
+  foreach inst $cells {
+    set d [$inst findITerm D]
+    if { $d eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$d getNet] eq "NULL" } {
+      continue
+    }
+    set cone [list $inst]
+    set frontier [list [$d getNet]]
+    while { [llength $frontier] } {
+      set net [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      set driver ""
+      foreach source [$net getITerms] {
+        if { [$source isOutputSignal] } {
+          set driver [$source getInst]
+        }
+      }
+      if { $driver eq "" || [[$driver getMaster] isBlock] || [string match $station.* [$driver getName]]
+           || [lsearch -exact $cone $driver] >= 0 || [llength $cone] > 4 } {
+        continue
+      }
+      set exclusive [expr { [llength [$net getBTerms]] == 0 }]
+      foreach sink [$net getITerms] {
+        if { [$sink isInputSignal] && [lsearch -exact $cone [$sink getInst]] < 0 } {
+          set exclusive 0
+        }
+      }
+      if { !$exclusive } {
+        continue
+      }
+      lappend cone $driver
+      foreach input [$driver getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend frontier [$input getNet]
+        }
+      }
+    }
+    lassign [$inst getLocation] x_reg y_reg
+    foreach cell [lrange $cone 1 end] {
+      $cell setLocation $x_reg $y_reg
+      incr fed
+    }
+  }
+  puts "$station: $fed cells in front of its registers moved beside them"
 }
 
 source $::env(LEVEL_DIR)/test_mode_tree.tcl
