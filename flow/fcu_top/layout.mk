@@ -37,6 +37,14 @@ export ECO_HOLD_MARGIN = 15
 # hold, 10 ps over its aim.
 export ECO_HOLD_SURPLUS_PS = 25
 
+# The top's slew buffers stand beside ports whose input buffers lie at the
+# tiles' pins, across the link select. In clean_13 the ECO gave scan_in[13]
+# and scan_in[8] of u_tile1 a BUFx4f at the port, and sign-off then read
+# 387 and 371 ps at SS at input520/A and input515/A against 320 ps, over
+# about 140 um of wire: the driver's resistance was the larger part, so the
+# top's slew buffers are three times as strong.
+export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
