@@ -45,6 +45,14 @@ export ECO_HOLD_SURPLUS_PS = 25
 # top's slew buffers are three times as strong.
 export ECO_SLEW_BUFFER = BUFx12f_ASAP7_75t_R
 
+# The global route repair of the top aims 40% under the slew limit, not 20%.
+# With BUFx12f slew buffers clean_13 still left 323.7 and 321.0 ps at SS on
+# the two scan input buffers at u_tile1's pins, since the ECO's buffer
+# stands at the port and the long wire is still one. With this margin the
+# repair after global route buffered 236 nets (exp_slew), and sign-off found
+# no slew over the limit.
+export SLEW_MARGIN = 40
+
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/grt_post.tcl
