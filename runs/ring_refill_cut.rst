@@ -161,5 +161,132 @@ Every other project check passed: the physical targets, the scan flush on
 - The top's record is not renewed, because the cause of its change is not
   known. The tile's wire length (221,847 um) is renewed in runs/signoff.csv.
 
-Every miss stands in signoff/pending. Main is not signed off, and release
-1.2 (clean_10) stays the signed-off release.
+
+Causes of clean_12's misses
+---------------------------
+
+The top's growth and the broken budgets came from the level stations'
+load enables. Synthesis leaves the enable of each station register outside
+the station, as two cells in front of its D pin (an OA21 and the cell that
+feeds it) that the packer's take signal selects. flow/fcu_top/stations.tcl
+moved the station registers under their tiles, and the placer put these
+cells beside the packer. In clean_12's placed top they stood a mean of
+185.0 um from their registers at u_level_station0, 108.1 um at station 1,
+56.5 um at station 2 and 30.2 um at station 3, so every level bit ran from
+its tile east to the packer, back to its station and east again. u_tile0's
+``level_data[28]`` broke its 640 ps budget at 716 ps at SS, and its path
+to the station went down to the die's south edge twice, through eight
+buffers. The crowded channel also sent the scan inputs of u_tile0
+round the link select.
+
+Commit e0b4340 moves, after global placement, each cell that feeds only a
+station register, or only such cells, beside its register. On clean_12's
+partitions (exp_st) the cells then stood a mean of 0.8 to 1.2 um from their
+registers, and the top compared with clean_12 as follows:
+
+============================================ ============ ============
+Figure                                       clean_12     exp_st
+============================================ ============ ============
+Estimated wire length after detailed place   151,571 um   105,256 um
+Cell area after placement repair             1,019.2 um2  957.1 um2
+Wire length at global route                  228,137 um   127,156 um
+Cell area at global route                    1,329.7 um2  1,115.3 um2
+Worst setup at global route (flow)           -27.2 ps     +9.9 ps
+============================================ ============ ============
+
+The tile's clock slew miss came from the leaf of one gate copy. Its five
+registers spread round the lower left corner of the RAM column, where the
+RAMs' pins lie, and the router took the leaf west to x 7 um and down to
+y 35 um before it reached the register under the lowest RAM. flow/cts_pre.tcl
+split a gate group whose middle fell on a macro, and this group's middle lay
+west of the RAMs. Commit 5a179db splits every group whose box overlaps a
+macro. On clean_12's placed tile that gives 356 groups of the 103 gates
+instead of 347, and the link select's 184 groups stay as they were.
+
+Run clean_13
+------------
+
+clean_13 was a copy of clean_12's clone, build folder included, which
+took commit 5a179db at 22:01 UTC and e0b4340 before the top was placed,
+and ran ``make -j3 signoff NUM_CORES=6``. The make stamps follow content,
+so each stage whose inputs changed was built again: the clock tree and all
+later stages of both partitions, and the top from synthesis (its stamp
+holds its placement hooks). It ended at 00:54 UTC (30 December):
+
+.. code-block:: text
+
+   SIGNOFF FAIL fcu_tile (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_link_select: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL fcu_top (not signed off): 26 passed; failed: slack, electrical; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
+   project checks passed
+
+- The tile's ``clocks`` and the top's ``slack`` failed only on their pending
+  rows, under which nothing failed any longer. Commit 4d506ad empties the
+  pending list but for the top's record.
+- The top's ``electrical`` failed on two input buffers, ``input520/A`` and
+  ``input515/A``, at 387 and 371 ps at SS against 320 ps. They are the
+  buffers of ``scan_in[13]`` and ``scan_in[8]`` for u_tile1 and stand at its
+  pins, about 140 um from the ports across the link select. The ECO had
+  found them 1.6 to 1.8 ps over its 310 ps bar and put a BUFx4f beside each
+  port, which left the long wire with a driver as weak as the port's.
+  Commit ec80ee3 makes the top's slew buffers BUFx12f.
+- Flat timing, the targets, the scan flush and the reset check passed.
+
+The top was then laid out again at commit ec80ee3 in the same clone with
+``make layout-fcu_top NUM_CORES=6``, from 00:55 to 01:41 UTC. Its synthesis
+stamp holds the placement hook changed at e0b4340, so it was synthesized
+and placed again from the same inputs. The ECO made the same counts as
+before (702 capture hold buffers, 72 threshold voltage swaps, 2 slew
+buffers, 42 hold buffers). ``signoff run --record --only
+design,placement,routing,electrical,slack,size,record`` renewed the top's
+record (commit 42c037e). Each level was then judged with the Makefile's
+``signoff run`` command: the partitions at 00:56 at commit 4d506ad, which
+differs from 42c037e only in the top's rows of the record and the pending
+list, and the top at 01:50 at 42c037e. ``make own-checks`` followed from
+02:23 to 02:48, exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_link_select: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN fcu_top (not signed off): 29 passed; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+   project checks passed
+
+The BUFx12f slew buffers took the two pins from 387 and 371 ps to 323.7
+and 321.0 ps at SS, still over 320 ps, so that row stands in
+signoff/pending. TT and FF pass.
+
+============================== ==================== ====================
+Figure                         clean_10 (release)   clean_13 (42c037e)
+============================== ==================== ====================
+fcu_tile setup, hold           +15.3, +10.0 ps      +15.4, +9.5 ps
+fcu_tile clock slew at TT      within 60 ps         57.7 ps
+fcu_link_select setup, hold    +110.2, +4.4 ps      +104.6, +5.1 ps
+fcu_top setup, hold            +41.4, +12.7 ps      +26.3, +13.5 ps
+fcu_top cell area              910.1 um2            866.4 um2
+fcu_top wire length            136,773 um           116,124 um
+Flat setup at SS, func         +24.2 ps             +16.5 ps
+Flat hold at FF                +5.0 ps              +5.1 ps
+Insertion, skew at SS          527.1, 90.6 ps       481.9, 67.8 ps
+Insertion, skew at FF          326.2, 64.7 ps       300.6, 51.4 ps
+Budgets broken in context      0 of 986             0 of 986 (func SS)
+Hold buffers, design           3.27%                3.25%
+Clock power, hierarchy (TT)    8.180 mW             8.521 mW
+Summed drop, VSS and VDD       2.695%, 2.457%       2.692%, 2.456%
+============================== ==================== ====================
+
+Every timing figure rests on the typical-only SRAM views and is an
+estimate, and every drop figure rests on the assumed RAM power.
+
+Slew at the top's scan inputs (exp_slew)
+----------------------------------------
+
+exp_slew copied clean_13's clone and set the top's SLEW_MARGIN to 40, so
+that the repair after global route aims at 192 ps instead of 256 ps. The
+top was laid out again from its placement with ``make layout-fcu_top
+NUM_CORES=6`` (01:51 to 02:31 UTC). The repair after global route inserted
+411 buffers in 236 nets, and the worst setup at global route was +10.9 ps
+(clean_13: +1.8 ps). ``signoff run --only electrical,slack`` on the new
+layout found no pin over the slew limit, setup +40.1 ps and hold +14.5 ps.
+Commit 128a0b4 makes the change. The rest of sign-off, flat timing and the
+targets were not run on that layout, so main at 128a0b4 is not judged.

@@ -36,26 +36,38 @@ drop and the summed clock power); the scan flush of every chain (16, 16 and
 88 chains at the three levels); and the four-state reset check. `make
 handoff` then built every hand-off view from clean_10's final databases.
 
-**Main is not signed off.** Release 1.2's ring core access has a fault. A
-request that rises in the core cycle in which a REFILL cut by a ring reset
-finishes takes the REFILL's acknowledge, so its access returns status ok
-and is never done. Commit 5d8323f mends it in every ring node, and the top
-bench's run refill_cut, which fails on release 1.2's RTL, passes. Main
-builds with release 1.2's flow, with two changes. The partition outlines
-are held at release 1.2's (commit 19c0690), and the tile's incremental
-global routes pass their overflow to the detailed router (commit c41b532).
-Run clean_12 laid out every level of the mended RTL in a fresh clone with
-the locked limits beside it, from 15:08 UTC on 2026-12-29 at 19c0690, and
-was resumed in the same clone at c41b532 at 16:23, keeping the link
-select's layout. It ended at 19:46 with SIGNOFF PASS at fcu_link_select and
-SIGNOFF FAIL at fcu_tile (clock slew of 111 ps against 60 ps at TT on one
-gated leaf net) and at fcu_top (setup -2.9 ps at SS, the tile's verdict,
-and the record). Flat timing failed too, with setup at -51.1 ps and 10
-broken budgets at u_tile0 and u_tile1 and a skew of 105.0 ps at SS. The
-top's cell area rose by 19% and its wire length by 50% with the same flow
-and floorplan, and that has not been traced (runs/ring_refill_cut.rst).
-Every miss stands in `signoff/pending`. The figures below stay those of
-release 1.2, with clean_12's in their own column.
+**Main is not signed off, with one item open.** Release 1.2's ring core
+access has a fault. A request that rises in the core cycle in which a
+REFILL cut by a ring reset finishes takes the REFILL's acknowledge, so its
+access returns status ok and is never done. Commit 5d8323f mends it in
+every ring node, and the top bench's run refill_cut, which fails on release
+1.2's RTL, passes. Main builds with release 1.2's flow and these changes:
+
+- the partition outlines are held at release 1.2's (19c0690),
+- the tile's incremental global routes pass their overflow to the detailed
+  router (c41b532),
+- a clock gate group whose box overlaps a macro is split (5a179db),
+- the level stations' load-enable cells are placed beside their registers
+  (e0b4340),
+- the top's ECO slew buffers are BUFx12f (ec80ee3).
+
+Run clean_13 built every level at ec80ee3. The top was judged at 42c037e,
+which renews its record and changes no build input, and the partitions at
+4d506ad, which differs from 42c037e only in the top's rows
+(runs/ring_refill_cut.rst).
+fcu_tile and fcu_link_select give SIGNOFF PASS (29 checks each). fcu_top
+gives SIGNOFF OPEN (29 passed): two input buffers at u_tile1's scan pins
+see a slew of 323.7 and 321.0 ps at SS against 320 ps, and that row stands
+in `signoff/pending`. Flat timing, the physical targets, the scan flush and
+the four-state reset check pass. Commit 128a0b4 then sets the top's
+SLEW_MARGIN to 40, so that its global route repair buffers such long
+wires. Run exp_slew laid out clean_13's placed top again with it, and
+sign-off's electrical and slack checks on that layout found nothing over
+the limit (setup +40.1 ps, hold +14.5 ps). No full sign-off of that commit
+has run yet. The integration notes still describe release 1.2. The figures
+below stay those of release 1.2, with clean_13's in their own column, and
+doc/images/fcu_top_clean_13_final.png and fcu_tile_clean_13_final.png show
+clean_13's top and tile.
 
 Release 1.1 is commit cbb641d (run clean_8, one `make signoff` from a clean
 clone) and stays buildable from that commit. Release 1.0 (commit 20f9d23,
@@ -65,22 +77,22 @@ timing figure is an estimate, since the SRAM views are typical only, and
 every drop figure rests on the assumed RAM power. The pictures in
 doc/images are clean_10's layouts, apart from
 fcu_top_cand_1_final.png, which is the top of a clock balance candidate
-(runs/clock_balance.rst).
+(runs/clock_balance.rst), and the two clean_13 pictures named above.
 
 ## Targets
 
-| Target | Limit | Release 1.2 | Run | Main, clean_12 (c41b532) |
+| Target | Limit | Release 1.2 | Run | Main, clean_13 (42c037e) |
 |---|---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.3 ps, hold +10.0 ps; fcu_link_select +110.2 and +4.4 ps; fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps at SS in func, hold +5.0 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +10.0 ps, fcu_link_select +4.4 ps, fcu_top +14.7 ps | clean_10 | Missed. fcu_tile +11.8 and +10.0 ps, fcu_link_select +104.6 and +5.1 ps, fcu_top -2.9 and +15.0 ps. Flat: setup -51.1 ps at SS in func, hold +5.1 ps at FF in func, shift and capture. Capture alone at FF: +9.3, +5.1 and +14.2 ps |
-| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 527.1 ps at SS, 399.1 ps at TT, 326.2 ps at FF (release 1.1: 484.2 ps at SS) | clean_10 flat | 521.0 ps at SS, 395.1 ps at TT, 324.9 ps at FF |
-| Skew across the hierarchy | 100 ps | 90.6 ps at SS, 71.7 ps at TT, 64.7 ps at FF (release 1.1: 85.7 ps at SS) | clean_10 flat | Missed at SS: 105.0 ps. 91.1 ps at TT, 84.1 ps at FF |
-| Hold buffers | under 8% of cell area | 3.27% of the design's cell area; fcu_tile 2.77%, fcu_link_select 5.89%, fcu_top 6.48% | clean_10 targets | 3.26% of the design's cell area; fcu_tile 2.85%, fcu_link_select 5.83%, fcu_top 4.85% |
-| SLVT cells | at most 25% | 5.72% of cells (fcu_tile 5.31%, fcu_link_select 9.22%, fcu_top 6.63%) | clean_10 targets | 5.92% of cells (fcu_tile 5.52%, fcu_link_select 8.03%, fcu_top 8.87%) |
+| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.3 ps, hold +10.0 ps; fcu_link_select +110.2 and +4.4 ps; fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps at SS in func, hold +5.0 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +10.0 ps, fcu_link_select +4.4 ps, fcu_top +14.7 ps | clean_10 | Met at every level alone: fcu_tile setup +15.4 ps, hold +9.5 ps; fcu_link_select +104.6 and +5.1 ps; fcu_top +26.3 and +13.5 ps. Flat: setup +16.5 ps at SS in func, hold +5.1 ps at FF in func, shift and capture. Capture alone at FF: +6.3, +5.1 and +13.0 ps |
+| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 527.1 ps at SS, 399.1 ps at TT, 326.2 ps at FF (release 1.1: 484.2 ps at SS) | clean_10 flat | 481.9 ps at SS, 365.6 ps at TT, 300.6 ps at FF |
+| Skew across the hierarchy | 100 ps | 90.6 ps at SS, 71.7 ps at TT, 64.7 ps at FF (release 1.1: 85.7 ps at SS) | clean_10 flat | 67.8 ps at SS, 56.7 ps at TT, 51.4 ps at FF |
+| Hold buffers | under 8% of cell area | 3.27% of the design's cell area; fcu_tile 2.77%, fcu_link_select 5.89%, fcu_top 6.48% | clean_10 targets | 3.25% of the design's cell area; fcu_tile 2.76%, fcu_link_select 5.83%, fcu_top 6.58% |
+| SLVT cells | at most 25% | 5.72% of cells (fcu_tile 5.31%, fcu_link_select 9.22%, fcu_top 6.63%) | clean_10 targets | 5.93% of cells (fcu_tile 5.55%, fcu_link_select 8.03%, fcu_top 9.08%) |
 | Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.427% (VSS), fcu_top 2.267% (VSS); summed 2.695% on VSS and 2.457% on VDD, both over u_link_select | clean_10 | fcu_tile 0.418%, fcu_link_select 0.426%, fcu_top 2.266%; summed 2.692% on VSS and 2.456% on VDD (estimate) |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write | 5 cycles |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload | 128 cycles |
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload | 1.00 and 1.00 cycles each |
-| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.180 mW, 28.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_10 targets | 8.415 mW (estimate) |
+| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.180 mW, 28.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_10 targets | 8.521 mW, 25.8% under release 1.1's (estimate) |
 | Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +110.2 ps | clean_10 | one cycle; fcu_link_select setup +104.6 ps |
 
 ## Levels
