@@ -29,16 +29,16 @@ fcu_top,bench_level_write_cycles,5
 fcu_top,bench_lookup_interval_cycles,1
 fcu_top,bench_refresh_cycles,128
 fcu_top,bench_update_interval_cycles,1
-fcu_top,cell_area_um2,866.431
+fcu_top,cell_area_um2,904.674
 fcu_top,core_area_um2,71165.3
 fcu_top,die_area_um2,72328.5
 fcu_top,excepted_endpoints,358
 fcu_top,exceptions,13
-fcu_top,hold_slack_ns,0.013536
+fcu_top,hold_slack_ns,0.014485
 fcu_top,max_delays_ns,1
 fcu_top,period_ns,1
 fcu_top,power_mw,109.549
-fcu_top,setup_slack_ns,0.026297
+fcu_top,setup_slack_ns,0.040079
 fcu_top,synth_cells,3436
 fcu_top,timed_endpoints,5994
-fcu_top,wire_length_um,116124
+fcu_top,wire_length_um,116194
