@@ -10,37 +10,44 @@ block runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and ``ring_clk`` at
 200 MHz, asynchronous to ``clk``.
 
 These notes give what the chip needs to place, clock, time, power and test
-the block. They describe release 1.2, commit 050deb6, which is signed
-off.
-Release 1.1 (commit cbb641d, run clean_8) stays buildable from its commit,
-and the README names both releases. What remains weak is listed under Known
-limits.
+the block. They describe main at commit ef2d69a, which is signed off. Release 1.2 (commit 050deb6, run clean_10) and
+release 1.1 (commit cbb641d, run clean_8) stay buildable from their
+commits, and the README names both releases. What remains weak is listed
+under Known limits.
 
 Release 1.2 has a fault in the ring core access of every ring node. A
 request that rises in the core cycle in which a REFILL cut by a ring reset
 finishes takes the REFILL's acknowledge, so its access returns status ok
 and is never done (runs/ring_refill_cut.rst). Commit 5d8323f mends it on
-main, and the interface is unchanged. Main's layout of the mended RTL is
-not signed off yet, so no release carries the mend, and every figure below
-is release 1.2's.
+main. The ring core access now gives a completion only to a request that
+was already high at the previous edge, and a request that rises in that
+cycle is served next. The interface is unchanged.
 
-Run clean_10 built the layouts of release 1.2 with ``make -j2 layout
-NUM_CORES=6`` of commit 735ef06, in a fresh clone with an empty ``build/``
-and the specification's locked limits beside it, from 04:05 to 06:29 UTC on
-2026-12-28. ``signoff run --record`` on each level then renewed the run
-record (runs/signoff.csv), in which the partitions' figures stayed the same
-and the top's changed. The renewed record and the emptied pending list are
-commit 050deb6, which changes no build input. ``make -j2 signoff
-NUM_CORES=6`` of 050deb6 in the same clone found every layout current and
-ran sign-off and the project's own checks. Every level gave SIGNOFF PASS,
-and every check of the project's own passed (runs/release.rst).
-``signoff run --release`` then gave SIGNOFF PASS at every level on
-clean_10's databases.
+Main's layouts were built twice. Run clean_15 ran ``make -j3 signoff
+NUM_CORES=6`` of commit 323a455 in a fresh clone with an empty ``build/``
+and the specification's locked limits beside it, from 03:38 UTC on
+2026-12-30. Commit ef2d69a, which renews the top's run record and changes
+no build input, was taken into that clone at 04:29, after the link select's
+sign-off and before the tile's and the top's. Every level gave SIGNOFF
+PASS, fcu_tile and fcu_link_select with 29 checks each and fcu_top with
+30, every check of the project's own passed, and make exited 0 at
+06:42 UTC.
 
-Every figure below comes from clean_10: the latency tables and the branch
+Run clean_14 built the same commit from make stamps that follow content.
+Its clone is a copy of run clean_13's, and at 323a455 only the top's clock
+tree, routing, ECO and GDS were built again, from 03:32 to 04:20 UTC on
+2026-12-30. ``make -j1 signoff NUM_CORES=6`` of ef2d69a in that clone then
+found every layout current and ran sign-off and the project's own checks
+from 04:29 to 05:41 UTC. Every level gave SIGNOFF PASS, fcu_tile and
+fcu_link_select with 29 checks each and fcu_top with 30, and ``lock`` was
+judged at every level. Every check of the project's own passed, and make
+exited 0.
+
+The final DEF of every level is the same file in clean_14 and clean_15.
+Every figure below comes from clean_14: the latency tables and the branch
 structure, the hierarchy's insertion and skew, the budget margins in
 context, the flat timing, the scan chains, the static drop and the physical
-data. The hand-off views are built from clean_10's final databases by
+data. The hand-off views are built from clean_14's final databases by
 ``make handoff`` (section Hand-off views). Only the derivation of the
 partition budgets rests on earlier placed tops, as the section Partition
 budgets says. Every timing figure rests on the typical-only SRAM views, and
@@ -48,21 +55,35 @@ every drop figure on an assumed RAM power, so both are estimates.
 
 The clock structure is that of the closure rounds (runs/closure_round3.rst
 to runs/closure_round6.rst). The tiles' ring branches hang on a trunk buffer
-above the link select, the top's rebalance target is held to 560 ps, and the
-ECO on each routed database repairs capture hold and slow ports. Release 1.2
-adds three changes. Every clock gate is sized to ICGx5_ASAP7_75t_L instead
-of ICGx8DC, which cut the hierarchy's clock power from 11.477 mW in clean_8
-to an estimated 8.180 mW in clean_10, at TT on the sign-off workload
-(runs/clock_power.rst). The floorplan script places u_link_select's ``clk``
-pin between the M5 strap pairs nearest the middle of its south edge, with no
-other pin within 2 um, and its branch net now keeps the clock rule. The
-top's station placement (flow/fcu_top/stations.tcl) also moves the
+above the link select, and the top's rebalance target is held to 560 ps.
+Since release 1.2 every clock gate is sized to ICGx5_ASAP7_75t_L instead of
+ICGx8DC, which cut the hierarchy's estimated clock power at TT on the
+sign-off workload from 11.477 mW in clean_8 to 8.180 mW in clean_10
+(runs/clock_power.rst). On main a clock gate group whose box overlaps a
+macro is split, not only one whose middle lies on it, and the hierarchy's
+clock power in clean_14 is 8.525 mW. The floorplan script places
+u_link_select's ``clk`` pin between the M5 strap pairs nearest the middle of
+its south edge, with no other pin within 2 um, and its branch net keeps the
+clock rule.
+
+The top's station placement (flow/fcu_top/stations.tcl) moves the
 single-input cells between a station register and its tile's input pin
-beside the pin. Flat timing of clean_10 measured an insertion of 527.1 ps
-and a skew of 90.6 ps at SS over the 17,984 clock pins, 399.1 and 71.7 ps at
-TT, and 326.2 and 64.7 ps at FF. Setup passed at SS (+24.2 ps in func) and
-hold at FF in func, shift and flat capture (+5.0 ps each), and every
-partition budget held in every placed context.
+beside the pin. On main it also moves the load-enable cells of each level
+station register, which synthesis leaves outside the station, beside their
+register. The tile's incremental global routes pass any overflow to the
+detailed router, whose result sign-off's routing, DRC and LVS checks judge,
+and its first global route must still end without overflow. At the top the
+repair after global route aims 40% under the slew limit, where the
+partitions keep 20%, and in clean_14 it inserted 411 buffers on 236 nets.
+The ECO on each routed database then repairs capture hold and slow ports.
+The top's ECO uses BUFx12f_ASAP7_75t_R as its slew buffer, and in clean_14
+it needed none.
+
+Flat timing of clean_14 measured an insertion of 484.5 ps and a skew of
+70.2 ps at SS over the 17,984 clock pins, 367.3 and 58.4 ps at TT, and
+301.8 and 52.5 ps at FF. Setup passed at SS (+16.5 ps in func) and hold at
+FF in func, shift and flat capture (+5.1 ps each), and every partition
+budget held in every placed context.
 
 Clock latency per instance
 --------------------------
@@ -74,7 +95,7 @@ layout and writes the latency table into ``table.rst`` of its output folder,
 one table for each mode and corner. ``make own-checks`` runs it with the
 output folder ``build/flat``, and ``make signoff`` regenerates the table with
 the rest of the sign-off. The tables below are that script's output from
-run clean_10.
+run clean_14.
 
 In the table, Branch is the ``clk`` arrival at the partition's ``clk`` pin,
 Insertion is the partition's own built insertion from that pin to its flops
@@ -89,12 +110,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 448/476/495        448/476/495            46.4   913
-   u_tile0            247.7 189/213/239        436/460/487            50.5  3708
-   u_tile1            258.2 187/211/237        445/469/495            50.5  3708
-   u_tile2            275.9 187/211/237        463/487/513            50.5  3708
-   u_tile3            283.5 193/217/244        477/501/527            50.4  3708
-   u_link_select      319.7 135/142/158        454/462/478            23.3  2239
+   top                  0.0 414/447/468        414/447/468            53.2   913
+   u_tile0            258.9 176/195/210        435/454/469            33.8  3708
+   u_tile1            238.3 176/195/210        415/433/448            33.8  3708
+   u_tile2            268.4 176/195/210        445/463/479            33.8  3708
+   u_tile3            270.9 180/199/214        451/469/485            33.8  3708
+   u_link_select      309.8 135/142/157        445/452/467            22.5  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func FF
@@ -103,12 +124,12 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 265/280/292        265/280/292            27.0   913
-   u_tile0            153.1 112/125/147        265/278/300            34.7  3708
-   u_tile1            152.5 109/122/144        261/275/296            34.7  3708
-   u_tile2            159.8 109/122/144        269/282/304            34.7  3708
-   u_tile3            176.8 115/128/149        292/305/326            34.6  3708
-   u_link_select      194.5 78/83/96           273/278/291            18.4  2239
+   top                  0.0 249/268/284        249/268/284            34.9   913
+   u_tile0            159.3 105/116/127        264/275/286            21.7  3708
+   u_tile1            145.3 105/116/127        250/261/272            21.7  3708
+   u_tile2            160.6 105/116/127        266/277/287            21.7  3708
+   u_tile3            171.9 108/119/130        280/291/302            21.7  3708
+   u_link_select      192.3 79/83/95           271/276/287            16.6  2239
    =============== ======== ================== ================== ======== =====
 
    Clock latency, func TT
@@ -117,30 +138,31 @@ the difference between the latest and earliest arrival of the instance.
    Instance        Branch   Insertion          Arrival            Spread   Sinks
                    ps       min/mean/max ps    min/mean/max ps    ps
    =============== ======== ================== ================== ======== =====
-   top                  0.0 332/351/364        332/351/364            32.1   913
-   u_tile0            186.7 141/158/181        327/345/368            40.2  3708
-   u_tile1            190.4 137/155/178        328/345/368            40.2  3708
-   u_tile2            201.1 137/155/178        339/356/379            40.2  3708
-   u_tile3            214.4 144/162/185        359/376/399            40.2  3708
-   u_link_select      239.8 99/105/118         338/344/358            19.7  2239
+   top                  0.0 309/332/350        309/332/350            40.7   913
+   u_tile0            194.3 131/145/157        325/339/352            26.3  3708
+   u_tile1            178.0 131/145/157        309/323/335            26.3  3708
+   u_tile2            198.5 131/145/157        329/343/356            26.3  3708
+   u_tile3            206.3 135/149/161        341/355/367            26.3  3708
+   u_link_select      233.6 99/105/117         333/338/351            18.1  2239
    =============== ======== ================== ================== ======== =====
 
-Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_10 measured:
+Over the whole hierarchy (17,984 flop and SRAM clock pins) clean_14 measured:
 
 ====== ======================= ==================
 Corner Insertion, limit 595 ps Skew, limit 100 ps
 ====== ======================= ==================
-SS     527.1 ps                90.6 ps
-TT     399.1 ps                71.7 ps
-FF     326.2 ps                64.7 ps
+SS     484.5 ps                70.2 ps
+TT     367.3 ps                58.4 ps
+FF     301.8 ps                52.5 ps
 ====== ======================= ==================
 
-At SS the earliest pins are in u_tile0 (436 ps) and the latest in u_tile3
-(527 ps). The tiles' branches arrive in order from u_tile0 (247.7 ps) to
-u_tile3 (283.5 ps), and u_tile3's own tree is about 5 ps longer than those
-of the other tiles. The top's registers lie between, at 448 to 495 ps.
+At SS the earliest pins are the top's own registers (414 ps) and those of
+u_tile1 (415 ps), and the latest are in u_tile3 (485 ps). The earliest tile
+branch is u_tile1's (238.3 ps), followed by u_tile0, u_tile2 and u_tile3
+(270.9 ps), and u_tile3's own tree is about 4 ps longer than those of the
+other tiles. The top's registers lie at 414 to 468 ps.
 
-The branch structure below is read from clean_10's final database of the
+The branch structure below is read from clean_14's final database of the
 top by tests/flat/branches.py (``make branches``, after ``make signoff``),
 which takes the delays from the func latency tables above. The cells are
 listed from the top's port to the partition's pin, and a delay stage is a
@@ -152,36 +174,36 @@ AO21 stage.
 
    Top branches on clk, port first
 
-   ============= =========================================================== =================
-   Instance      Cells from the clk port to the pin                          Delay SS/TT/FF ps
-   ============= =========================================================== =================
-   u_tile0       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx12f SLVT, BUFx4f SLVT, 247.7/186.7/153.1
-                 BUFx12 LVT (7 cells, 0 delay stages)
-   u_tile1       2 x BUFx4f SLVT, 3 x BUFx12 LVT, 2 x BUFx4 LVT (7 cells, 2  258.2/190.4/152.5
-                 delay stages)
-   u_tile2       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx12 LVT,    275.9/201.1/159.8
+   ============= ============================================================ =================
+   Instance      Cells from the clk port to the pin                           Delay SS/TT/FF ps
+   ============= ============================================================ =================
+   u_tile0       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT,    258.9/194.3/159.3
                  BUFx4 LVT (7 cells, 1 delay stage)
-   u_tile3       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx6f SLVT,   283.5/214.4/176.8
+   u_tile1       2 x BUFx4f SLVT, 3 x BUFx12 LVT, BUFx4 LVT (6 cells, 1 delay 238.3/178.0/145.3
+                 stage)
+   u_tile2       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx12 LVT,     268.4/198.5/160.6
+                 BUFx4 LVT (7 cells, 1 delay stage)
+   u_tile3       2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx6f SLVT,    270.9/206.3/171.9
                  BUFx12 LVT (7 cells, 0 delay stages)
-   u_link_select 2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12f SLVT, 319.7/239.8/194.5
-                 BUFx12 LVT, 3 x BUFx4 LVT (10 cells, 3 delay stages)
-   ============= =========================================================== =================
+   u_link_select 2 x BUFx4f SLVT, 2 x BUFx12 LVT, BUFx4f LVT, BUFx12f SLVT,   309.8/233.6/192.3
+                 BUFx12 LVT, BUFx4 LVT (8 cells, 1 delay stage)
+   ============= ============================================================ =================
 
    Top branches on ring_clk, port first
 
    ============= ============================================================
    Instance      Cells from the ring_clk port to the pin
    ============= ============================================================
-   u_tile0       AO21x1 RVT, 5 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 3 x
-                 BUFx4 LVT (11 cells, 3 delay stages)
-   u_tile1       AO21x1 RVT, 6 x BUFx12 LVT, 4 x BUFx4 LVT (11 cells, 4 delay
+   u_tile0       AO21x1 RVT, 5 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 2 x
+                 BUFx4 LVT (10 cells, 2 delay stages)
+   u_tile1       AO21x1 RVT, 6 x BUFx12 LVT, 3 x BUFx4 LVT (10 cells, 3 delay
                  stages)
-   u_tile2       AO21x1 RVT, 6 x BUFx12 LVT, 4 x BUFx4 LVT (11 cells, 4 delay
+   u_tile2       AO21x1 RVT, 6 x BUFx12 LVT, 3 x BUFx4 LVT (10 cells, 3 delay
                  stages)
    u_tile3       AO21x1 RVT, 5 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 2 x
                  BUFx4 LVT (10 cells, 2 delay stages)
-   u_link_select AO21x1 RVT, 2 x BUFx12 LVT, BUFx6f SLVT, BUFx12 LVT, 7 x
-                 BUFx4 LVT (12 cells, 7 delay stages)
+   u_link_select AO21x1 RVT, 2 x BUFx12 LVT, BUFx6f LVT, BUFx12 LVT, 6 x
+                 BUFx4 LVT (11 cells, 6 delay stages)
    ============= ============================================================
 
    Nets into the partition clock pins
@@ -189,16 +211,16 @@ AO21 stage.
    ====================== =================================== ========= ========= ===== =================
    Pin                    Net                                 Rule      Routed um Sinks Driver at x, y um
    ====================== =================================== ========= ========= ===== =================
-   u_tile0/clk            u_tile0_clk_branch_net              CTS_NDR_3 52.3      2     41.9, 105.3
-   u_tile0/ring_clk       u_tile0_ring_clk_delay99_out        default   1.2       1     14.3, 109.3
-   u_tile1/clk            u_tile1_clk_delay8_out              default   1.8       1     89.6, 109.1
-   u_tile1/ring_clk       u_tile1_ring_clk_delay103_out       default   2.0       1     87.2, 109.3
-   u_tile2/clk            u_tile2_clk_delay163_out            default   1.6       1     162.2, 109.3
-   u_tile2/ring_clk       u_tile2_ring_clk_delay107_out       default   2.0       1     159.7, 109.3
-   u_tile3/clk            u_tile3_clk_branch_net              CTS_NDR_9 34.4      2     259.0, 105.8
-   u_tile3/ring_clk       u_tile3_ring_clk_delay109_out       default   1.7       1     231.5, 109.1
-   u_link_select/clk      u_link_select_clk_delay33_out       default   1.2       1     146.3, 9.4
-   u_link_select/ring_clk u_link_select_ring_clk_delay117_out default   1.7       1     165.3, 9.4
+   u_tile0/clk            u_tile0_clk_delay129_out            default   1.6       1     17.2, 109.3
+   u_tile0/ring_clk       u_tile0_ring_clk_delay122_out       default   1.6       1     15.0, 109.3
+   u_tile1/clk            u_tile1_clk_delay8_out              default   1.6       1     89.4, 109.3
+   u_tile1/ring_clk       u_tile1_ring_clk_delay123_out       default   1.6       1     87.2, 109.3
+   u_tile2/clk            u_tile2_clk_delay130_out            default   1.6       1     161.9, 109.3
+   u_tile2/ring_clk       u_tile2_ring_clk_delay124_out       default   1.6       1     159.7, 109.3
+   u_tile3/clk            u_tile3_clk_branch_net              CTS_NDR_9 31.0      2     256.6, 104.8
+   u_tile3/ring_clk       u_tile3_ring_clk_delay125_out       default   1.6       1     231.8, 109.3
+   u_link_select/clk      u_link_select_clk_delay29_out       default   1.5       1     146.7, 9.4
+   u_link_select/ring_clk u_link_select_ring_clk_delay126_out default   1.5       1     162.2, 9.4
    ====================== =================================== ========= ========= ===== =================
 
    Clock cells of the top, by network (clk up to the clock mux, ring_clk through it)
@@ -206,35 +228,34 @@ AO21 stage.
    ======== ============================================================ ====================================
    Clock    Cells                                                        Sinks
    ======== ============================================================ ====================================
-   clk      260 cells, 95 of them delay stages: 74 BUFx12 LVT, 2 BUFx12f 1 gate input (AND2x2 RVT A), 5
-            SLVT, 102 BUFx4 LVT, 3 BUFx4f SLVT, 1 BUFx6f LVT, 2 BUFx6f   partition pins, 913 register clock
-            SLVT, 4 BUFx8 LVT, 70 ICGx5 LVT, 2 INVx3 SLVT                pins
-   ring_clk 102 cells, 53 of them delay stages: 1 AO21x1 RVT, 32 BUFx12  5 partition pins, 123 register clock
-            LVT, 2 BUFx12 RVT, 53 BUFx4 LVT, 1 BUFx6f LVT, 4 BUFx6f      pins
-            SLVT, 1 BUFx8 LVT, 4 ICGx5 LVT, 2 INVx2 LVT, 1 INVx3 SLVT, 1
-            INVx4 SLVT
+   clk      235 cells, 69 of them delay stages: 75 BUFx12 LVT, 1 BUFx12f 1 gate input (AND2x2 RVT A), 5
+            SLVT, 76 BUFx4 LVT, 1 BUFx4f LVT, 2 BUFx4f SLVT, 1 BUFx6f    partition pins, 913 register clock
+            LVT, 3 BUFx6f SLVT, 4 BUFx8 LVT, 70 ICGx5 LVT, 2 INVx3 SLVT  pins
+   ring_clk 90 cells, 45 of them delay stages: 1 AO21x1 RVT, 30 BUFx12   5 partition pins, 123 register clock
+            LVT, 2 BUFx12 RVT, 45 BUFx4 LVT, 1 BUFx4f LVT, 1 BUFx6f LVT, pins
+            3 BUFx6f SLVT, 2 BUFx8 LVT, 4 ICGx5 LVT, 1 INVx6 RVT
    ======== ============================================================ ====================================
 
 The tiles carry the deepest partition trees, and their branches on ``clk``
-take at most two delay stages (u_tile1). The link select's shallower tree is
-balanced by the longer branch, ten cells from the port on ``clk`` with three
-delay stages. Over the top's whole clock network, 95 cells on ``clk`` and 53
-on ``ring_clk`` are delay stages (65 and 45 in clean_8). The stations that
+take at most one delay stage. The link select's shallower tree is balanced
+by the longer branch, eight cells from the port on ``clk`` with one delay
+stage. Over the top's whole clock network, 69 cells on ``clk`` and 45 on
+``ring_clk`` are delay stages (95 and 53 in clean_10). The stations that
 face a partition hang on that partition's branch, so the common part of the
 path cancels in hold at the boundary.
 
 Every net into a partition clock pin is either on the clock rule's double
 spacing (``CTS_NDR_*``) or a short stub on the default rule. The branch
-nets of u_tile0 and u_tile3 run on the clock rule from their branch buffers
-to the pin (52.3 and 34.4 um). Each of the other eight nets comes from a
-delay stage beside the pin and is 1.2 to 2.0 um long on the default rule.
-The link select's ``clk`` is now one of these, a 1.2 um stub from the last
-of its three delay stages. Its branch net, ``u_link_select_clk_branch_net``,
-keeps the clock rule (``CTS_NDR_11``) and routes 5.6 um, where in clean_8 it
-ran 30.7 um on the default rule to the pin. The stubs and their coupling at
-default spacing were extracted and timed in clean_10 and are part of the
-branch delays in the latency tables. The block's LEF obstructs every layer,
-so no wire of the chip runs beside it.
+net of u_tile3 runs on the clock rule from its branch buffer to the pin
+(31.0 um). Each of the other nine nets comes from a delay stage beside the
+pin and is 1.5 to 1.6 um long on the default rule. The link select's
+``clk`` is one of these, a 1.5 um stub from its one delay stage. Its branch
+net, ``u_link_select_clk_branch_net``, keeps the clock rule
+(``CTS_NDR_11``) and routes 6.6 um, where in clean_8 it ran 30.7 um on the
+default rule to the pin. The stubs and their coupling at default spacing
+were extracted and timed in clean_14 and are part of the branch delays in
+the latency tables. The block's LEF obstructs every layer, so no wire of
+the chip runs beside it.
 
 Port budgets
 ------------
@@ -295,8 +316,8 @@ Partition port budgets). In short:
 - The ring chain's scan input keeps room for a ring tree that trails the
   core tree (-170 ps in shift).
 
-The margins that these budgets leave in the placed contexts of the release
-run are in the flat script's table below. In capture the pins take their
+The margins that these budgets leave in the placed contexts of clean_14
+are in the flat script's table below. In capture the pins take their
 shift budgets.
 
 fcu_tile:
@@ -356,8 +377,8 @@ Pins                         Dir Clock      Min/max ps Faces
 ``ring_rst_n``, shift        in  test clock -50/3400   top port
 ============================ === ========== ========== ==============
 
-In run clean_10 every budget held in every placed context, in func and in
-shift. The flat script's table of clean_10 gives the worst margin to the
+In run clean_14 every budget held in every placed context, in func and in
+shift. The flat script's table of clean_14 gives the worst margin to the
 minimum and to the maximum over every instance, bit and corner:
 
 .. code-block:: text
@@ -367,70 +388,70 @@ minimum and to the maximum over every instance, bit and corner:
    =============== ==================== ====== ====== ====== ====== ======
    Instance        Pins                 Dir    Mode   Budget Min    Max
    =============== ==================== ====== ====== ====== ====== ======
-   u_link_select   lookup_dest          inp    func      300    127    136
-   u_link_select   lookup_dest          inp    shift     300    127    136
-   u_link_select   lookup_ready         out    func      520     72    114
-   u_link_select   lookup_ready         out    shift     520     72    115
-   u_link_select   lookup_valid         inp    func      300    125    174
-   u_link_select   lookup_valid         inp    shift     300    125    174
-   u_link_select   result_bundle        out    func      300     97    275
-   u_link_select   result_bundle        out    shift     300     97    274
-   u_link_select   result_valid         out    func      300    111    246
-   u_link_select   result_valid         out    shift     300    111    246
-   u_link_select   ring_in_data         inp    func     1200    258    723
-   u_link_select   ring_in_data         inp    shift    1200    255    718
-   u_link_select   ring_in_first        inp    func     1200    259    787
-   u_link_select   ring_in_first        inp    shift    1200    257    782
-   u_link_select   ring_in_valid        inp    func     1200    255    795
-   u_link_select   ring_in_valid        inp    shift    1200    253    790
-   u_link_select   ring_out_data        out    func     1200     97   1052
-   u_link_select   ring_out_data        out    shift    1200    102   1057
-   u_link_select   ring_out_first       out    func     1200     99   1060
-   u_link_select   ring_out_first       out    shift    1200    103   1064
-   u_link_select   ring_out_valid       out    func     1200    119   1059
-   u_link_select   ring_out_valid       out    shift    1200    121   1064
-   u_link_select   ring_rst_n           inp    shift    3400    104    211
-   u_link_select   rst_n                inp    shift    3400    102    175
-   u_link_select   rx_cell              inp    func      300    125    112
-   u_link_select   rx_cell              inp    shift     300    125    112
-   u_link_select   rx_ready             out    func      300    131     95
-   u_link_select   rx_ready             out    shift     300    131     94
-   u_link_select   rx_valid             inp    func      300    129    163
-   u_link_select   rx_valid             inp    shift     300    129    163
-   u_link_select   scan_in              inp    func      550     50    136
-   u_link_select   scan_in              inp    shift    3300     50    185
-   u_link_select   scan_out             out    func      550     84    213
-   u_link_select   scan_out             out    shift    3300     84    264
-   u_tile*         depth_data           inp    func      590      5     54
-   u_tile*         depth_data           inp    shift     590      4     53
-   u_tile*         depth_ready          out    func      520     81     25
-   u_tile*         depth_ready          out    shift     520     81     26
-   u_tile*         depth_valid          inp    func      540     12     10
-   u_tile*         depth_valid          inp    shift     540     11      9
-   u_tile*         level_data           out    func      640     29    315
-   u_tile*         level_data           out    shift     640     29    315
-   u_tile*         level_ready          inp    func      420     95    167
-   u_tile*         level_ready          inp    shift     420     95    167
-   u_tile*         level_valid          out    func      690    119    269
-   u_tile*         level_valid          out    shift     690    119    268
-   u_tile*         ring_in_data         inp    func     1200    140    750
-   u_tile*         ring_in_data         inp    shift    1200    138    745
-   u_tile*         ring_in_first        inp    func     1200    142    800
-   u_tile*         ring_in_first        inp    shift    1200    139    795
-   u_tile*         ring_in_valid        inp    func     1200    138    801
-   u_tile*         ring_in_valid        inp    shift    1200    135    796
-   u_tile*         ring_out_data        out    func     1200    241    669
-   u_tile*         ring_out_data        out    shift    1200    243    674
-   u_tile*         ring_out_first       out    func     1200    262    674
-   u_tile*         ring_out_first       out    shift    1200    265    679
-   u_tile*         ring_out_valid       out    func     1200    258    682
-   u_tile*         ring_out_valid       out    shift    1200    260    687
-   u_tile*         ring_rst_n           inp    shift    3550    168    109
-   u_tile*         rst_n                inp    shift    3550    205     66
-   u_tile*         scan_in              inp    func      650     22     98
-   u_tile*         scan_in              inp    shift    3400     22    147
-   u_tile*         scan_out             out    func      770     54    146
-   u_tile*         scan_out             out    shift    3500     54    185
+   u_link_select   lookup_dest          inp    func      300    129    109
+   u_link_select   lookup_dest          inp    shift     300    129    109
+   u_link_select   lookup_ready         out    func      520     76    101
+   u_link_select   lookup_ready         out    shift     520     76    101
+   u_link_select   lookup_valid         inp    func      300    128    170
+   u_link_select   lookup_valid         inp    shift     300    128    170
+   u_link_select   result_bundle        out    func      300    100    267
+   u_link_select   result_bundle        out    shift     300    100    267
+   u_link_select   result_valid         out    func      300    114    250
+   u_link_select   result_valid         out    shift     300    114    250
+   u_link_select   ring_in_data         inp    func     1200    261    714
+   u_link_select   ring_in_data         inp    shift    1200    259    709
+   u_link_select   ring_in_first        inp    func     1200    278    747
+   u_link_select   ring_in_first        inp    shift    1200    275    741
+   u_link_select   ring_in_valid        inp    func     1200    275    744
+   u_link_select   ring_in_valid        inp    shift    1200    273    739
+   u_link_select   ring_out_data        out    func     1200    102   1065
+   u_link_select   ring_out_data        out    shift    1200    105   1070
+   u_link_select   ring_out_first       out    func     1200    103   1075
+   u_link_select   ring_out_first       out    shift    1200    106   1080
+   u_link_select   ring_out_valid       out    func     1200    118   1076
+   u_link_select   ring_out_valid       out    shift    1200    120   1081
+   u_link_select   ring_rst_n           inp    shift    3400    106    225
+   u_link_select   rst_n                inp    shift    3400    121    132
+   u_link_select   rx_cell              inp    func      300    124    138
+   u_link_select   rx_cell              inp    shift     300    124    138
+   u_link_select   rx_ready             out    func      300    126    150
+   u_link_select   rx_ready             out    shift     300    126    149
+   u_link_select   rx_valid             inp    func      300    139    139
+   u_link_select   rx_valid             inp    shift     300    139    139
+   u_link_select   scan_in              inp    func      550     44    148
+   u_link_select   scan_in              inp    shift    3300     43    197
+   u_link_select   scan_out             out    func      550     90    200
+   u_link_select   scan_out             out    shift    3300     90    250
+   u_tile*         depth_data           inp    func      590     15      7
+   u_tile*         depth_data           inp    shift     590     15      6
+   u_tile*         depth_ready          out    func      520     80     29
+   u_tile*         depth_ready          out    shift     520     80     30
+   u_tile*         depth_valid          inp    func      540     16     12
+   u_tile*         depth_valid          inp    shift     540     17     11
+   u_tile*         level_data           out    func      640     41    487
+   u_tile*         level_data           out    shift     640     41    487
+   u_tile*         level_ready          inp    func      420    100    172
+   u_tile*         level_ready          inp    shift     420    100    172
+   u_tile*         level_valid          out    func      690    102     71
+   u_tile*         level_valid          out    shift     690    102     72
+   u_tile*         ring_in_data         inp    func     1200    131    753
+   u_tile*         ring_in_data         inp    shift    1200    129    748
+   u_tile*         ring_in_first        inp    func     1200    150    781
+   u_tile*         ring_in_first        inp    shift    1200    147    776
+   u_tile*         ring_in_valid        inp    func     1200    153    770
+   u_tile*         ring_in_valid        inp    shift    1200    151    765
+   u_tile*         ring_out_data        out    func     1200    245    694
+   u_tile*         ring_out_data        out    shift    1200    247    699
+   u_tile*         ring_out_first       out    func     1200    274    678
+   u_tile*         ring_out_first       out    shift    1200    277    683
+   u_tile*         ring_out_valid       out    func     1200    269    699
+   u_tile*         ring_out_valid       out    shift    1200    271    704
+   u_tile*         ring_rst_n           inp    shift    3550    187    190
+   u_tile*         rst_n                inp    shift    3550    161    190
+   u_tile*         scan_in              inp    func      650     29     46
+   u_tile*         scan_in              inp    shift    3400     28     96
+   u_tile*         scan_out             out    func      770     67    138
+   u_tile*         scan_out             out    shift    3500     68    178
    =============== ==================== ====== ====== ====== ====== ======
 
 Flat timing
@@ -453,31 +474,31 @@ It judges setup and hold at SS and FF, annotation of every loaded net,
 unclocked registers, clock insertion and skew, and every partition budget in
 its placed contexts. TT is reported for information.
 
-Figures of clean_10, worst slack with the violating endpoints in brackets:
+Figures of clean_14, worst slack with the violating endpoints in brackets:
 
 ======= ====== ================= ================= =================
 Mode    Corner Setup ps          Hold ps           Budgets broken
 ======= ====== ================= ================= =================
-func    SS     +24.2 (0)         +11.0 (0)         0 of 986
-func    TT     +152.4 (0)        +11.1 (0)         not judged
-func    FF     +198.1 (0)        +5.0 (0)          0 of 986
-shift   SS     +254.2 (0)        +10.5 (0)         0 of 996
-shift   FF     +637.5 (0)        +5.0 (0)          0 of 996
-capture SS     +5,410.2 (0)      +10.5 (0)         not judged
-capture FF     +6,106.6 (0)      +5.0 (0)          not judged
+func    SS     +16.5 (0)         +21.1 (0)         0 of 986
+func    TT     +148.7 (0)        +10.9 (0)         not judged
+func    FF     +195.4 (0)        +5.1 (0)          0 of 986
+shift   SS     +280.6 (0)        +21.1 (0)         0 of 996
+shift   FF     +642.4 (0)        +5.1 (0)          0 of 996
+capture SS     +5,493.8 (0)      +21.1 (0)         not judged
+capture FF     +6,160.7 (0)      +5.1 (0)          not judged
 ======= ====== ================= ================= =================
 
-Each level alone in capture passes at both corners, at FF with +10.0 ps
-(fcu_tile), +4.4 ps (fcu_link_select) and +14.7 ps (fcu_top).
+Each level alone in capture passes at both corners, at FF with +6.3 ps
+(fcu_tile), +5.1 ps (fcu_link_select) and +13.5 ps (fcu_top).
 
-Worst paths of clean_10:
+Worst paths of clean_14:
 
-- Setup, func SS: the entry clock gate enable of lane 3 in every tile
-  (``u_tile1/gen_lane[3].u_lane.u_entry_gate.u_icg/ENA``, +24.2 ps, and
-  +24.2 to +24.6 ps in the other tiles).
-- Hold, func, shift and capture FF: the scan input of a register in the
-  link select's register block, fed by the flop before it in its chain
-  (``u_link_select/u_registers.level_map[28]$_SDFF_PN0_/SI``, +5.0 ps).
+- Setup, func SS: a difference register of lane 2, the same in every tile
+  (``u_tile0/gen_lane[2].u_lane.difference_value[18]$_DFF_P_/D``, +16.5 ps
+  in each tile).
+- Hold, func, shift and capture FF: the scan input of an entry register in
+  lane 2 of the link select, fed by the flop before it in its chain
+  (``u_link_select/u_lane2.gen_entry[2].entry[13]$_DFF_P_/SI``, +5.1 ps).
 
 Clocks, resets and test
 -----------------------
@@ -523,7 +544,7 @@ not signed off. It must change at least one test clock period before the
 edge that uses it, which is the setup into the core domain that the flow
 repairs it for.
 
-Scan chains, from the stitched netlists of clean_10:
+Scan chains, from the stitched netlists of clean_14:
 
 ============= ======= ============== ========== ==================
 Instance      Chains  Domain in func Flops      Top ports
@@ -542,7 +563,7 @@ domain, and none ends on a synchronizer's first stage. In shift every chain
 shifts on ``clk``. A chain returns its input after exactly its length in
 cycles, inverted when the length is odd, because the scan flops have only an
 inverted output. The scan flush (tests/scan/flush.py) passed on the final
-netlists of every level of clean_10 with ``test_mode``, ``scan_en`` and
+netlists of every level of clean_14 with ``test_mode``, ``scan_en`` and
 both resets held high at 100 MHz.
 
 In capture one ``clk`` pulse clocks the core and ring flops of each instance,
@@ -555,7 +576,9 @@ the capture rows and the line below the table.
 Physical
 --------
 
-Outlines, pins and macros, read from the final databases of clean_10:
+The partitions' outlines are held at release 1.2's, and the floorplan
+script fails when a netlist no longer fits. Outlines, pins and macros, read
+from the final databases of clean_14:
 
 =============== ================ ================ ========================== ==============
 Level           Die um           Core um          Signal pins                Pin layers
@@ -565,13 +588,13 @@ fcu_tile        64.368 x 126.9   62.208 x 124.74  241: ``depth_*`` north,    M5
 fcu_link_select 101.52 x 90.18   99.36 x 88.02    133, all south             M5
 fcu_top         297.648 x 243.0  295.488 x 240.84 800: ``depth_*`` north     M7 north and
                                                   above their tile,          south, M6 east
-                                                  ``bcast_*`` east (y 52.6
-                                                  to 117.9 um), the rest
+                                                  ``bcast_*`` east (y 66.3
+                                                  to 116.0 um), the rest
                                                   south
 =============== ================ ================ ========================== ==============
 
 The top's south pins are grouped along x: the ring at 96.9 to 130.7 um,
-``clk``, ``rst_n``, received cells, lookups and results at 132.9 to 158.6 um,
+``clk``, ``rst_n``, received cells, lookups and results at 132.9 to 158.9 um,
 and scan and ``test_mode`` at 166.8 to 212.8 um. u_link_select's ``clk``
 pin is at x 48.636 um on its south edge, which is x 146.7 um in the top.
 The supply pins are the partitions' strap layers (M5 for fcu_tile, M6 for
@@ -592,7 +615,7 @@ Macros, with their placement locations in um:
 The process monitor keep-out is 38 x 38 um (30 um and a 4 um halo) at x 15
 to 53 and y 25 to 63 um of the top. It has a placement blockage, routing
 obstructions on M1 to M6 and no rows, so only M7 and above cross it. The
-targets script found no cell and no wire below M7 there in clean_10.
+targets script found no cell and no wire below M7 there in clean_14.
 
 Routing layers are M1 to M5 in fcu_tile, M1 to M6 in fcu_link_select and M1
 to M7 at the top, with M8 and M9 for power only. Clock nets use M4 and M5,
@@ -614,38 +637,39 @@ Power grid:
   points are generated by signoff/bump_sources.py.
 
 Static drop, from sign-off ir of each level and the targets script in
-clean_10, against 0.7 V. The RAMs are assumed at 1.5 mW for each
+clean_14, against 0.7 V. The RAMs are assumed at 1.5 mW for each
 fakeram7_64x28 and 4 mW for each fakeram_256x64, on the sign-off workload
-(19.7 mW a tile, 29.4 mW for u_link_select and 109.5 mW for the whole top),
+(19.9 mW a tile, 29.4 mW for u_link_select and 110.2 mW for the whole top),
 so every figure is an estimate.
 
 ============================= ====================== ====================== =====
 Level                         VDD                    VSS                    Limit
 ============================= ====================== ====================== =====
 fcu_tile alone                0.418%                 0.358%                 0.5%
-fcu_link_select alone         0.405%                 0.427%                 0.5%
-fcu_top alone                 2.051%                 2.267%                 2.5%
-Summed over the worst         2.457% (u_link_select) 2.695% (u_link_select) 3%
+fcu_link_select alone         0.406%                 0.426%                 0.5%
+fcu_top alone                 2.050%                 2.266%                 2.5%
+Summed over the worst         2.456% (u_link_select) 2.692% (u_link_select) 3%
 instance
 ============================= ====================== ====================== =====
 
 Known limits
 ------------
 
-The sign-off pending list has no open row in release 1.2 (clean_10).
+The sign-off pending list has no open row on main (clean_14).
 
-The known weaknesses that the project overview lists, in the same words:
+The design's known weaknesses are these:
 
 - The clock balance's incremental routes at the top may leave cells over
   capacity in the channel under the tiles. The flow reports the count and
-  leaves them to the detailed router; clean_5 to clean_10 left none.
+  leaves them to the detailed router. No top laid out in clean_5 to
+  clean_15 had any.
 - The top's floorplan leaves no horizontal capacity where u_link_select's
   ``scan_in[0]``, ``scan_en`` and ``scan_out[0]`` pins meet, at x 118 um.
   The partition blocks every horizontal layer along its south edge. In the
   global route row inside that edge (y 10.83 to 11.40 um) every layer is
   full at these pins, and in the row below it (y 10.26 to 10.83 um) only the
   horizontal layers have room, with 42 of 105 tracks used on M2, 70 of 84 on
-  M4 and 49 of 56 on M6 (``make pin-gcells``, clean_10). Up to release 1.1
+  M4 and 49 of 56 on M6 (``make pin-gcells``, clean_14). Up to release 1.1
   the partition's ``clk`` pin stood there too. With its branch net on the
   clock rule, the first global route of clean_6 spent its 30 extra rounds in
   that strip, dropped the rule and then stopped (GRT-0183,
@@ -655,11 +679,22 @@ The known weaknesses that the project overview lists, in the same words:
   middle of the south edge, with no other pin within 2 um (x 146.7 um in the
   top, where the row below the edge has 42 of 105 tracks used on M2 and 77
   of 84 on M4), and the top's global route relaxes only nets named ``*_branch_net_regs``.
-  In clean_10 ``u_link_select_clk_branch_net`` keeps ``CTS_NDR_11`` and
-  routes 5.6 um, and the global route needed 10 extra rounds, as in
-  clean_8, without dropping a rule. The three scan nets still meet in the
-  strip on the default rule. Spreading the scan pins along the edge would
-  give them room, and that is not in this release.
+  In clean_14 ``u_link_select_clk_branch_net`` keeps ``CTS_NDR_11`` and
+  routes 6.6 um, and the first global route needed 8 extra rounds without
+  dropping a rule. The three scan nets still meet in the strip on the
+  default rule. Spreading the scan pins along the edge would give them
+  room, and main does not do that.
+- The top's repair after global route aims 40% under the slew limit for
+  the sake of two scan inputs (``scan_in[13]`` and ``scan_in[8]``), whose
+  input buffers stand at u_tile1's pins about 140 um from their ports. It
+  buffers 236 nets with 411 buffers, and the top's cell area rose from
+  866.4 to 904.7 um2 (clean_13 against clean_14).
+- The routed ECO's slew buffers can stop the run: in cand_2 the lookup after
+  the first slew buffer, at the die's south edge, found no net on its load
+  pin (flow/eco.tcl). Main's flow still has that lookup, and its fix at
+  commit dc6ac99 is not in main.
+- The tile's incremental global routes pass their overflow to the detailed
+  router (flow/fcu_tile/grt_pre.tcl). The first route must end clean.
 - The ECO keeps capture hold through a hold buffer by taking the loss that
   the flow's own mode reads off the capture figure of the routed database.
   This assumes that a step costs every path through the buffer the same.
@@ -711,7 +746,7 @@ Hand-off views
 one folder for each level, after ``make layout``. SPEF and SDC are written
 by flow/write_handoff_timing.py from the final database, and
 ``build/handoff/work`` keeps the session logs. None of the views is
-committed. On clean_10's databases it ran from 08:34 to 08:38 UTC at 4
+committed. On clean_14's databases it ran from 05:41 to 05:44 UTC at 4
 threads, built nothing again, and reported every SPEF and SDC PASS (36
 files).
 It writes these 18 files for each LEVEL of fcu_tile, fcu_link_select and
@@ -753,7 +788,7 @@ Liberty (``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``):
 - Every arc that passes an SRAM rests on its typical-only view, so every
   figure of the views is an estimate.
 - ``make handoff`` fails a level whose three views do not time the same
-  pins. On the databases of clean_10 it passed for every level.
+  pins. On the databases of clean_14 it passed for every level.
 
 Netlist (``LEVEL.v``):
 

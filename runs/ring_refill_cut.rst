@@ -290,3 +290,61 @@ NUM_CORES=6`` (01:51 to 02:31 UTC). The repair after global route inserted
 layout found no pin over the slew limit, setup +40.1 ps and hold +14.5 ps.
 Commit 128a0b4 makes the change. The rest of sign-off, flat timing and the
 targets were not run on that layout, so main at 128a0b4 is not judged.
+
+Runs clean_14 and clean_15
+--------------------------
+
+Commit 323a455 empties the pending list. Two runs then built its layouts.
+
+- clean_14 copied clean_13's clone and took 323a455. The make stamps follow
+  content, so only the top's clock tree, routing, ECO and GDS were built
+  again (03:32 to 04:20 UTC on 30 December). The ECO put 709 hold buffers
+  on capture paths, made 69 threshold voltage swaps and 43 hold buffers,
+  and needed no slew buffer. ``signoff run --record --only
+  design,placement,routing,slack,size,record`` then wrote the top's record
+  (commit ef2d69a), since its cell area had grown by 4.4% with the 411
+  buffers of the slew repair. ``make -j1 signoff NUM_CORES=6`` of ef2d69a
+  ran from 04:29 to 05:41 and exited 0.
+- clean_15 is a fresh clone of 323a455 with an empty ``build/`` and the
+  locked limits beside it. ``make -j3 signoff NUM_CORES=6`` started at
+  03:38. ef2d69a was taken into the clone at 04:29, after the link
+  select's sign-off (04:18 to 04:24, at 323a455, whose rows for that level
+  are the same) and before the tile's (04:58) and the top's (05:47). It
+  ended at 06:42 UTC with exit 0.
+
+Both runs gave these verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS fcu_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_link_select: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fcu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   project checks passed
+
+The final DEF of every level is the same file in both runs (equal MD5
+sums), and the flat timing and targets summaries and every level's
+sign-off figures are equal, so the figures below, read from clean_14, are
+clean_15's too.
+
+============================== ==================== ====================
+Figure                         clean_13 (42c037e)   clean_14 (ef2d69a)
+============================== ==================== ====================
+fcu_tile setup, hold           +15.4, +9.5 ps       +15.4, +9.5 ps
+fcu_link_select setup, hold    +104.6, +5.1 ps      +104.6, +5.1 ps
+fcu_top setup, hold            +26.3, +13.5 ps      +40.1, +14.5 ps
+fcu_top worst slew at SS       323.7 ps, input520/A  290.1 ps, input513/A
+fcu_top cell area              866.4 um2            904.7 um2
+fcu_top wire length            116,124 um           116,194 um
+Flat setup at SS, func         +16.5 ps             +16.5 ps
+Flat hold at FF                +5.1 ps              +5.1 ps
+Insertion, skew at SS          481.9, 67.8 ps       484.5, 70.2 ps
+Insertion, skew at FF          300.6, 51.4 ps       301.8, 52.5 ps
+Budgets broken in context      0 of 986             0 of 986 (func SS)
+Hold buffers, design           3.25%                3.25%
+Clock power, hierarchy (TT)    8.521 mW             8.525 mW
+Summed drop, VSS and VDD       2.692%, 2.456%       2.692%, 2.456%
+============================== ==================== ====================
+
+Every timing figure rests on the typical-only SRAM views and is an
+estimate, and every drop figure rests on the assumed RAM power. The
+layout pictures in doc/images are clean_15's.

@@ -148,6 +148,14 @@ clean_13 flat      e0b4340 every level      flat timing +16.5 func   0          
 clean_13           ec80ee3 fcu_top          signoff run +26.3 func   0            +13.5      0 (GRT)  0     866
 clean_13 flat      ec80ee3 every level      flat timing +16.5 func   0            +5.1       n/a      n/a   n/a
 exp_slew           128a0b4 fcu_top          slack only  +40.1 func   0            +14.5      0 (GRT)  n/a   n/a
+clean_14           323a455 fcu_tile         signoff run +15.4 func   0            +9.5       0 (GRT)  0     3,764
+clean_14           323a455 fcu_link_select  signoff run +104.6 func  0            +5.1       0 (GRT)  0     1,726
+clean_14           323a455 fcu_top          signoff run +40.1 func   0            +14.5      0 (GRT)  0     905
+clean_14 flat      323a455 every level      flat timing +16.5 func   0            +5.1       n/a      n/a   n/a
+clean_15           323a455 fcu_tile         signoff run +15.4 func   0            +9.5       0 (GRT)  0     3,764
+clean_15           323a455 fcu_link_select  signoff run +104.6 func  0            +5.1       0 (GRT)  0     1,726
+clean_15           323a455 fcu_top          signoff run +40.1 func   0            +14.5      0 (GRT)  0     905
+clean_15 flat      323a455 every level      flat timing +16.5 func   0            +5.1       n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:
@@ -170,7 +178,7 @@ Records:
 - Closure round 7: the tiles' rst_n budget in shift, and the signed-off run clean_7 (closure_round7.rst)
 - Clock power of release 1.1 by part, from clean_8, a first candidate at every level, exp_1, the release 1.2 candidate clean_9 with its clock branch and budget miss, and release 1.2, clean_10 (clock_power.rst, release.rst)
 - Clock balance of release 1.2: what sets the latest and earliest branch and tile arrivals in clean_10, the trials tile_trunk_1 to tile_trunk_8 of a drawn trunk and new delay chains, the candidates cand_1 and cand_2, the routed ECO's swaps on clock cells, and the routed clock ECO (trials clock_eco_t1 to clock_eco_t3b) (clock_balance.rst)
-- Ring core access: a request that meets the end of a cut REFILL, the bench before and after the mend, the layout runs clean_11 to clean_13 of the mended RTL, the level stations' load enables (exp_st) and the top's input slew (exp_slew) (ring_refill_cut.rst)
+- Ring core access: a request that meets the end of a cut REFILL, the bench before and after the mend, the layout runs clean_11 to clean_15 of the mended RTL, the level stations' load enables (exp_st), the top's input slew (exp_slew), and the signed-off runs clean_14 and clean_15 (ring_refill_cut.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the

@@ -11,37 +11,13 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 <img src="doc/images/fcu_top_final.png" width="480" alt="fcu_top after routing: four tiles along the north edge with their level stations in the channel below, the link-selection partition at south centre, the keep-out in the south-west">
 
-**Status: release 1.2 is signed off.** Release 1.2 is commit 050deb6. It
-sizes every clock gate to ICGx5, places u_link_select's clock pin with room
-so that its branch keeps the clock rule, and places the cells between each
-level station and its tile's pins beside the pins. Run clean_10 built every
-level of it from synthesis to GDS, ECOs included, with `make -j2 layout
-NUM_CORES=6` of commit 735ef06 in a clean clone with an empty `build/` and
-the specification's locked limits beside it (04:05 to 06:29 UTC on
-2026-12-28). Commit 050deb6 renews the run record from those layouts and
-empties the pending list, and changes no build input. `make -j2 signoff
-NUM_CORES=6` of 050deb6 in the same clone found every layout current and
-gave SIGNOFF PASS at fcu_tile (29 checks), fcu_link_select (29 checks) and
-fcu_top (30 checks), with `lock` judged at every level and every one of the
-project's own checks passing, and exited 0. `signoff run --release` then
-gave SIGNOFF PASS at all three levels on clean_10's databases
-(runs/release.rst). The hierarchy's clock power fell from 11.477 mW in
-release 1.1 to 8.180 mW (runs/clock_power.rst).
-
-The project's own checks are flat timing in func, shift and capture at SS
-and FF, with insertion, skew and every partition budget in every placed
-context; capture timing of every level alone; the physical targets (hold
-buffers, SLVT share, utilization, keep-out, channels, pin sides, the summed
-drop and the summed clock power); the scan flush of every chain (16, 16 and
-88 chains at the three levels); and the four-state reset check. `make
-handoff` then built every hand-off view from clean_10's final databases.
-
-**Main is not signed off, with one item open.** Release 1.2's ring core
-access has a fault. A request that rises in the core cycle in which a
-REFILL cut by a ring reset finishes takes the REFILL's acknowledge, so its
-access returns status ok and is never done. Commit 5d8323f mends it in
-every ring node, and the top bench's run refill_cut, which fails on release
-1.2's RTL, passes. Main builds with release 1.2's flow and these changes:
+**Status: main is signed off at commit ef2d69a.** Main mends a fault of
+release 1.2's ring core access. A request that rose in the core cycle in
+which a REFILL cut by a ring reset finished took the REFILL's acknowledge,
+so its access returned status ok and was never done. Commit 5d8323f mends it
+in every ring node, and the top bench's run refill_cut, which fails on
+release 1.2's RTL, passes. Main builds with release 1.2's flow and these
+changes:
 
 - the partition outlines are held at release 1.2's (19c0690),
 - the tile's incremental global routes pass their overflow to the detailed
@@ -49,51 +25,55 @@ every ring node, and the top bench's run refill_cut, which fails on release
 - a clock gate group whose box overlaps a macro is split (5a179db),
 - the level stations' load-enable cells are placed beside their registers
   (e0b4340),
-- the top's ECO slew buffers are BUFx12f (ec80ee3).
+- the top's ECO slew buffers are BUFx12f (ec80ee3), and the top's repair
+  after global route aims 40% under the slew limit (128a0b4).
 
-Run clean_13 built every level at ec80ee3. The top was judged at 42c037e,
-which renews its record and changes no build input, and the partitions at
-4d506ad, which differs from 42c037e only in the top's rows
-(runs/ring_refill_cut.rst).
-fcu_tile and fcu_link_select give SIGNOFF PASS (29 checks each). fcu_top
-gives SIGNOFF OPEN (29 passed): two input buffers at u_tile1's scan pins
-see a slew of 323.7 and 321.0 ps at SS against 320 ps, and that row stands
-in `signoff/pending`. Flat timing, the physical targets, the scan flush and
-the four-state reset check pass. Commit 128a0b4 then sets the top's
-SLEW_MARGIN to 40, so that its global route repair buffers such long
-wires. Run exp_slew laid out clean_13's placed top again with it, and
-sign-off's electrical and slack checks on that layout found nothing over
-the limit (setup +40.1 ps, hold +14.5 ps). No full sign-off of that commit
-has run yet. The integration notes still describe release 1.2. The figures
-below stay those of release 1.2, with clean_13's in their own column, and
-doc/images/fcu_top_clean_13_final.png and fcu_tile_clean_13_final.png show
-clean_13's top and tile.
+Run clean_15 built every level of commit 323a455 from synthesis to GDS,
+ECOs included, with `make -j3 signoff NUM_CORES=6` in a fresh clone with an
+empty `build/` and the specification's locked limits beside it, from 03:38
+UTC on 2026-12-30. Commit ef2d69a renews the top's run record and changes
+no build input. It was taken into the clone at 04:29, after the link
+select's sign-off (at 323a455, whose record rows for that level are the
+same) and before the tile's and the top's. The run gave SIGNOFF PASS at
+fcu_tile (29 checks), fcu_link_select (29 checks) and fcu_top (30
+checks), every one of the project's own checks passed, and make exited 0
+at 06:42 UTC. Run clean_14 had built the same layouts from an earlier
+run's folder, whose make stamps follow content, and `make -j1 signoff
+NUM_CORES=6` of ef2d69a gave the same verdicts there. The final DEF of
+every level is the same file in both runs, so every figure below holds
+for both (runs/ring_refill_cut.rst).
 
-Release 1.1 is commit cbb641d (run clean_8, one `make signoff` from a clean
-clone) and stays buildable from that commit. Release 1.0 (commit 20f9d23,
-run clean_2) was not signed off. The figures below are those of release 1.2
-from clean_10, with release 1.1's beside them where they changed. Every
-timing figure is an estimate, since the SRAM views are typical only, and
-every drop figure rests on the assumed RAM power. The pictures in
-doc/images are clean_10's layouts, apart from
+The project's own checks are flat timing in func, shift and capture at SS
+and FF, with insertion, skew and every partition budget in every placed
+context; capture timing of every level alone; the physical targets (hold
+buffers, SLVT share, utilization, keep-out, channels, pin sides, the summed
+drop and the summed clock power); the scan flush of every chain (16, 16 and
+88 chains at the three levels); and the four-state reset check.
+
+Release 1.2 (commit 050deb6, run clean_10) and release 1.1 (commit cbb641d,
+run clean_8) were signed off and stay buildable from their commits, and
+both have the ring core access fault. Release 1.0 (commit 20f9d23, run
+clean_2) was not signed off. Every timing figure is an estimate, since the
+SRAM views are typical only, and every drop figure rests on the assumed RAM
+power. The pictures in doc/images are clean_15's layouts, apart from
 fcu_top_cand_1_final.png, which is the top of a clock balance candidate
-(runs/clock_balance.rst), and the two clean_13 pictures named above.
+(runs/clock_balance.rst).
 
 ## Targets
 
-| Target | Limit | Release 1.2 | Run | Main, clean_13 (42c037e) |
+| Target | Limit | Main, ef2d69a | Run | Release 1.2 (clean_10) |
 |---|---|---|---|---|
-| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.3 ps, hold +10.0 ps; fcu_link_select +110.2 and +4.4 ps; fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps at SS in func, hold +5.0 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +10.0 ps, fcu_link_select +4.4 ps, fcu_top +14.7 ps | clean_10 | Met at every level alone: fcu_tile setup +15.4 ps, hold +9.5 ps; fcu_link_select +104.6 and +5.1 ps; fcu_top +26.3 and +13.5 ps. Flat: setup +16.5 ps at SS in func, hold +5.1 ps at FF in func, shift and capture. Capture alone at FF: +6.3, +5.1 and +13.0 ps |
-| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 527.1 ps at SS, 399.1 ps at TT, 326.2 ps at FF (release 1.1: 484.2 ps at SS) | clean_10 flat | 481.9 ps at SS, 365.6 ps at TT, 300.6 ps at FF |
-| Skew across the hierarchy | 100 ps | 90.6 ps at SS, 71.7 ps at TT, 64.7 ps at FF (release 1.1: 85.7 ps at SS) | clean_10 flat | 67.8 ps at SS, 56.7 ps at TT, 51.4 ps at FF |
-| Hold buffers | under 8% of cell area | 3.27% of the design's cell area; fcu_tile 2.77%, fcu_link_select 5.89%, fcu_top 6.48% | clean_10 targets | 3.25% of the design's cell area; fcu_tile 2.76%, fcu_link_select 5.83%, fcu_top 6.58% |
-| SLVT cells | at most 25% | 5.72% of cells (fcu_tile 5.31%, fcu_link_select 9.22%, fcu_top 6.63%) | clean_10 targets | 5.93% of cells (fcu_tile 5.55%, fcu_link_select 8.03%, fcu_top 9.08%) |
-| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.427% (VSS), fcu_top 2.267% (VSS); summed 2.695% on VSS and 2.457% on VDD, both over u_link_select | clean_10 | fcu_tile 0.418%, fcu_link_select 0.426%, fcu_top 2.266%; summed 2.692% on VSS and 2.456% on VDD (estimate) |
+| Setup and hold, every mode, SS and FF | no violation | Met at every level alone: fcu_tile setup +15.4 ps, hold +9.5 ps; fcu_link_select +104.6 and +5.1 ps; fcu_top +40.1 and +14.5 ps. Flat: setup +16.5 ps at SS in func, hold +5.1 ps at FF in func, shift and capture. Capture alone at FF: fcu_tile +6.3 ps, fcu_link_select +5.1 ps, fcu_top +13.5 ps | clean_14, clean_15 | Every level alone: fcu_tile +15.3 and +10.0 ps, fcu_link_select +110.2 and +4.4 ps, fcu_top +41.4 and +12.7 ps. Flat: setup +24.2 ps, hold +5.0 ps |
+| Insertion delay, `clk` to any flop or SRAM clock pin | 595 ps | 484.5 ps at SS, 367.3 ps at TT, 301.8 ps at FF | clean_14 flat | 527.1 ps at SS |
+| Skew across the hierarchy | 100 ps | 70.2 ps at SS, 58.4 ps at TT, 52.5 ps at FF | clean_14 flat | 90.6 ps at SS |
+| Hold buffers | under 8% of cell area | 3.25% of the design's cell area; fcu_tile 2.76%, fcu_link_select 5.83%, fcu_top 6.38% | clean_14 targets | 3.27% |
+| SLVT cells | at most 25% | 5.96% of cells (fcu_tile 5.55%, fcu_link_select 8.03%, fcu_top 9.74%) | clean_14 targets | 5.72% |
+| Static drop per rail | 3% (top 2.5, partitions 0.5) | fcu_tile 0.418% (VDD), fcu_link_select 0.426% (VSS), fcu_top 2.266% (VSS); summed 2.692% on VSS and 2.456% on VDD, both over u_link_select (estimate) | clean_14 targets | summed 2.695% on VSS and 2.457% on VDD |
 | Level write latency, uncontended | 10 cycles | 5 cycles | top bench, level_write | 5 cycles |
 | Refresh period at LANES = 4 | 128 cycles | 128 cycles | top bench, workload | 128 cycles |
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload | 1.00 and 1.00 cycles each |
-| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.180 mW, 28.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_10 targets | 8.521 mW, 25.8% under release 1.1's (estimate) |
-| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +110.2 ps | clean_10 | one cycle; fcu_link_select setup +104.6 ps |
+| Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.525 mW (4 x 1.607 + 0.994 + 1.104), 25.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_14 targets | 8.180 mW |
+| Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +104.6 ps | clean_14 | one cycle |
 
 ## Levels
 
@@ -102,11 +82,11 @@ link-selection partition and 10,000 for the top's own logic. The partition
 and the top come out well below, and the tile above. LANES = 2 would give
 16,503 cells but a 256-cycle refresh, so the tile keeps LANES = 4.
 
-| Level | Instances | Macros | Cells at synthesis | Routed |
+| Level | Instances | Macros | Cells at synthesis | Routed (clean_14) |
 |---|---|---|---|---|
-| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,980 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 52.9% of a 62.2 x 124.7 um core, 3,753.4 um2 of standard cells (clean_10) |
-| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,700 | die 9,155.1 um2 (goal 9,380), 51.9% of a 99.4 x 88.0 um core, 1,733.1 um2 of standard cells (clean_10) |
-| fcu_top | top | the five partitions | 3,683 of its own | die 297.6 x 243.0 um, 6,211 cells and 910.1 um2 of standard cells, 126,066 cells over all levels (clean_10) |
+| fcu_tile | u_tile0 .. u_tile3 | 4 x fakeram7_64x28 | 25,761 (LANES = 4) | die 8,168.3 um2 (goal 8,170), 53.0% of a 62.2 x 124.7 um core, 3,764.1 um2 of standard cells |
+| fcu_link_select | u_link_select | 4 x fakeram_256x64 | 9,657 | die 9,155.1 um2 (goal 9,380), 51.9% of a 99.4 x 88.0 um core, 1,725.7 um2 of standard cells |
+| fcu_top | top | the five partitions | 3,436 of its own | die 297.6 x 243.0 um, 6,007 cells and 904.7 um2 of standard cells, 125,544 cells over all levels |
 
 ## Building and checking
 
@@ -159,13 +139,10 @@ pins the benches to 3 threads each and the early syntheses to 2.
 
 ## Open items
 
-`signoff/pending` lists clean_12's misses with their figures: the tile's
-clock slew at TT, the top's setup at SS with its levels and record rows,
-and the flat setup, skew and partition budgets. What follows is to trace
-the top's growth in cell area and wire length against clean_10 (the tile's
-pins, which the flow's pin placer orders from the tile's own placement, are
-the first suspect), to bring the tile's gated leaf net under the slew
-limit, and to lay out every level again.
+`signoff/pending` is empty. The clean run's verdicts and figures are in
+runs/ring_refill_cut.rst, and the run table is runs/runs.rst. No release
+number has been given to main yet. The integration notes describe main at
+ef2d69a.
 
 The clock balance work towards a later release (a drawn trunk from the
 `clk` port, HB4 delay chains, a clock ECO on the routed top and spread scan
@@ -178,13 +155,20 @@ The design's known weaknesses:
 
 - The clock balance's incremental routes at the top may leave cells over
   capacity in the channel under the tiles. The flow reports the count and
-  leaves them to the detailed router; clean_5 to clean_10 left none.
+  leaves them to the detailed router. No top laid out in clean_5 to
+  clean_15 had any.
 - The strip south of u_link_select has no horizontal capacity in the
   global route row inside the partition's edge, so each net to a south pin
   of the partition reaches it from the row below. `clk` stands at x 146.7
   um of the top with no other pin within 2 um, and its branch net keeps the
   clock rule. `scan_in[0]`, `scan_en` and `scan_out[0]` still meet at
   x 118 um on the default rule.
+- The top's repair after global route aims 40% under the slew limit for
+  the sake of two scan inputs (`scan_in[13]` and `scan_in[8]`), whose input
+  buffers stand at u_tile1's pins about 140 um from their ports. It buffers
+  236 nets with 411 buffers, and the top's cell area rose from 866.4 to
+  904.7 um2 (clean_13 against clean_14). A buffer placed on those two wires
+  alone would cost less.
 - The routed ECO's slew buffers can stop the run: in cand_2 the lookup
   after the first slew buffer, at the die's south edge, found no net on its
   load pin (flow/eco.tcl). Main's flow still has that lookup. Its fix, at
