@@ -398,17 +398,17 @@ Clock ECO on the routed top
 Even without the ECO's swaps, global route left cand_1's top groups from
 354.9 to 480.4 ps at SS (the middle of early and late, on the extracted
 layout before the ECO), while the partitions' registers spanned 429.1 to
-487.6 ps. flow/fcu_top/clock_eco.tcl measures every register group below
-the branch buffers on the routed layout and moves it towards the middle of
-that window (458.3 ps) where it lies more than CLOCK_ECO_TOLERANCE_PS (12
-ps) off. A group that is early takes a chain beside the driver of its net,
-the whole net where every group below it is early, else its own loads. A
-partition pin holds its net. Each partition's window counts from its pin:
-its report counts through the driving cell of its constraints, which
-flow/clock_report.tcl now gives as the ``clock port`` row (28.1 ps in the
-tile, 13.1 ps in the link select), and this row is taken off. So counted,
-the window equals flat timing's tile and link select spans (428 to 487 ps)
-within 1 ps.
+487.6 ps. flow/fcu_top/clock_eco.tcl (kept on main as runs/clock_eco.tcl)
+measures every register group below the branch buffers on the routed layout
+and moves it towards the middle of that window (458.3 ps) where it lies more
+than CLOCK_ECO_TOLERANCE_PS (12 ps) off. A group that is early takes a chain
+beside the driver of its net, the whole net where every group below it is
+early, else its own loads. A partition pin holds its net. Each partition's
+window counts from its pin: its report counts through the driving cell of
+its constraints, which flow/clock_report.tcl now gives as the ``clock port``
+row (28.1 ps in the tile, 13.1 ps in the link select), and this row is taken
+off. So counted, the window equals flat timing's tile and link select spans
+(428 to 487 ps) within 1 ps.
 
 Trials on cand_1's routed top (scratch clones, 8 and 6 threads).
 clock_eco_t1 and clock_eco_t2 ran on files that no commit holds as such:

@@ -135,7 +135,7 @@ pins the benches to 3 threads each and the early syntheses to 2.
 | `signoff/` | Sign-off configuration per level, locked limits, pending items |
 | `designs/` | Design descriptions read by `signoff` |
 | `doc/` | Specification, interface, design review; the layout pictures in `doc/images` are written by flow/layout_picture.py |
-| `runs/` | Run table and run records |
+| `runs/` | Run table and run records, and the routed clock ECO of the clock balance work (clock_eco.tcl), which no build reads |
 
 ## Open items
 
@@ -150,6 +150,11 @@ pins at u_link_select) stands at commit d3435d9 and is not in main's flow.
 Its candidate cand_1 missed the hierarchy skew limit (112.6 ps), and the
 routed clock ECO was never run in a whole layout. Causes, trials and
 figures are in runs/clock_balance.rst, and its goals stay as `make goals`.
+The routed clock ECO is kept as runs/clock_eco.tcl, which is
+flow/fcu_top/clock_eco.tcl of commit d3435d9. It runs only at that commit,
+with that commit's Makefile (two rounds of extraction and balance between
+detailed route and filler placement) and its flow files
+(flow/fcu_top/clock_balance.tcl and flow/eco_route.tcl).
 
 The design's known weaknesses:
 
