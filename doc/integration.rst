@@ -10,48 +10,18 @@ block runs ``clk`` at 1.0 GHz at SS (0.63 V, 100 C) and ``ring_clk`` at
 200 MHz, asynchronous to ``clk``.
 
 These notes give what the chip needs to place, clock, time, power and test
-the block. They describe main at commit ef2d69a, which is signed off. Release 1.2 (commit 050deb6, run clean_10) and
-release 1.1 (commit cbb641d, run clean_8) stay buildable from their
-commits, and the README names both releases. What remains weak is listed
-under Known limits.
+the block. They describe main at commit ef2d69a, which run clean_15 signed
+off at every level with every check of the project's own
+(runs/ring_refill_cut.rst). Releases 1.2 (commit 050deb6) and 1.1 (commit
+cbb641d) carry the ring core access fault that commit 5d8323f mends, and all
+three have the same ports. What remains weak is listed under Known limits.
 
-Release 1.2 has a fault in the ring core access of every ring node. A
-request that rises in the core cycle in which a REFILL cut by a ring reset
-finishes takes the REFILL's acknowledge, so its access returns status ok
-and is never done (runs/ring_refill_cut.rst). Commit 5d8323f mends it on
-main. The ring core access now gives a completion only to a request that
-was already high at the previous edge, and a request that rises in that
-cycle is served next. The interface is unchanged.
-
-Main's layouts were built twice. Run clean_15 ran ``make -j3 signoff
-NUM_CORES=6`` of commit 323a455 in a fresh clone with an empty ``build/``
-and the specification's locked limits beside it, from 03:38 UTC on
-2026-12-30. Commit ef2d69a, which renews the top's run record and changes
-no build input, was taken into that clone at 04:29, after the link select's
-sign-off and before the tile's and the top's. Every level gave SIGNOFF
-PASS, fcu_tile and fcu_link_select with 29 checks each and fcu_top with
-30, every check of the project's own passed, and make exited 0 at
-06:42 UTC.
-
-Run clean_14 built the same commit from make stamps that follow content.
-Its clone is a copy of run clean_13's, and at 323a455 only the top's clock
-tree, routing, ECO and GDS were built again, from 03:32 to 04:20 UTC on
-2026-12-30. ``make -j1 signoff NUM_CORES=6`` of ef2d69a in that clone then
-found every layout current and ran sign-off and the project's own checks
-from 04:29 to 05:41 UTC. Every level gave SIGNOFF PASS, fcu_tile and
-fcu_link_select with 29 checks each and fcu_top with 30, and ``lock`` was
-judged at every level. Every check of the project's own passed, and make
-exited 0.
-
-The final DEF of every level is the same file in clean_14 and clean_15.
-Every figure below comes from clean_14: the latency tables and the branch
-structure, the hierarchy's insertion and skew, the budget margins in
-context, the flat timing, the scan chains, the static drop and the physical
-data. The hand-off views are built from clean_14's final databases by
-``make handoff`` (section Hand-off views). Only the derivation of the
-partition budgets rests on earlier placed tops, as the section Partition
-budgets says. Every timing figure rests on the typical-only SRAM views, and
-every drop figure on an assumed RAM power, so both are estimates.
+Every figure below comes from run clean_14, whose final databases equal
+clean_15's, and the hand-off views are built from them by ``make
+handoff`` (section Hand-off views). Only the derivation of the partition
+budgets rests on earlier placed tops, as the section Partition budgets
+says. Every timing figure rests on the typical-only SRAM views, and every
+drop figure on an assumed RAM power, so both are estimates.
 
 The clock structure is that of the closure rounds (runs/closure_round3.rst
 to runs/closure_round6.rst). The tiles' ring branches hang on a trunk buffer

@@ -11,53 +11,11 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 <img src="doc/images/fcu_top_final.png" width="480" alt="fcu_top after routing: four tiles along the north edge with their level stations in the channel below, the link-selection partition at south centre, the keep-out in the south-west">
 
-**Status: main is signed off at commit ef2d69a.** Main mends a fault of
-release 1.2's ring core access. A request that rose in the core cycle in
-which a REFILL cut by a ring reset finished took the REFILL's acknowledge,
-so its access returned status ok and was never done. Commit 5d8323f mends it
-in every ring node, and the top bench's run refill_cut, which fails on
-release 1.2's RTL, passes. Main builds with release 1.2's flow and these
-changes:
-
-- the partition outlines are held at release 1.2's (19c0690),
-- the tile's incremental global routes pass their overflow to the detailed
-  router (c41b532),
-- a clock gate group whose box overlaps a macro is split (5a179db),
-- the level stations' load-enable cells are placed beside their registers
-  (e0b4340),
-- the top's ECO slew buffers are BUFx12f (ec80ee3), and the top's repair
-  after global route aims 40% under the slew limit (128a0b4).
-
-Run clean_15 built every level of commit 323a455 from synthesis to GDS,
-ECOs included, with `make -j3 signoff NUM_CORES=6` in a fresh clone with an
-empty `build/` and the specification's locked limits beside it, from 03:38
-UTC on 2026-12-30. Commit ef2d69a renews the top's run record and changes
-no build input. It was taken into the clone at 04:29, after the link
-select's sign-off (at 323a455, whose record rows for that level are the
-same) and before the tile's and the top's. The run gave SIGNOFF PASS at
-fcu_tile (29 checks), fcu_link_select (29 checks) and fcu_top (30
-checks), every one of the project's own checks passed, and make exited 0
-at 06:42 UTC. Run clean_14 had built the same layouts from an earlier
-run's folder, whose make stamps follow content, and `make -j1 signoff
-NUM_CORES=6` of ef2d69a gave the same verdicts there. The final DEF of
-every level is the same file in both runs, so every figure below holds
-for both (runs/ring_refill_cut.rst).
-
-The project's own checks are flat timing in func, shift and capture at SS
-and FF, with insertion, skew and every partition budget in every placed
-context; capture timing of every level alone; the physical targets (hold
-buffers, SLVT share, utilization, keep-out, channels, pin sides, the summed
-drop and the summed clock power); the scan flush of every chain (16, 16 and
-88 chains at the three levels); and the four-state reset check.
-
-Release 1.2 (commit 050deb6, run clean_10) and release 1.1 (commit cbb641d,
-run clean_8) were signed off and stay buildable from their commits, and
-both have the ring core access fault. Release 1.0 (commit 20f9d23, run
-clean_2) was not signed off. Every timing figure is an estimate, since the
-SRAM views are typical only, and every drop figure rests on the assumed RAM
-power. The pictures in doc/images are clean_15's layouts, apart from
-fcu_top_cand_1_final.png, which is the top of a clock balance candidate
-(runs/clock_balance.rst).
+**Status: main is signed off at commit ef2d69a.** Run clean_15 built every
+level from an empty `build/` and gave SIGNOFF PASS at fcu_tile,
+fcu_link_select and fcu_top, and every project check passed
+(runs/ring_refill_cut.rst). Releases 1.2 (commit 050deb6) and 1.1 (commit
+cbb641d) carry the ring core access fault that commit 5d8323f mends.
 
 ## Targets
 
@@ -74,6 +32,10 @@ fcu_top_cand_1_final.png, which is the top of a clock balance candidate
 | Lookups and field updates | one each per cycle | 1.00 and 1.00 cycles each | top bench, workload | 1.00 and 1.00 cycles each |
 | Clock power over the hierarchy, 4 x fcu_tile + fcu_link_select + fcu_top | 9.75 mW (15% under release 1.1) | 8.525 mW (4 x 1.607 + 0.994 + 1.104), 25.7% under release 1.1's 11.477 mW (clean_8), at TT on the sign-off workload (estimate) | clean_14 targets | 8.180 mW |
 | Merge with forwarding | one cycle | one cycle from the read register and both write slots to the RAM write data; fcu_link_select meets setup at SS with +104.6 ps | clean_14 | one cycle |
+
+Runs clean_14 and clean_15 built the same final databases, so their figures
+are equal. Every timing figure is an estimate, since the SRAM views are
+typical only, and every drop figure rests on the assumed RAM power.
 
 ## Levels
 
@@ -134,7 +96,7 @@ pins the benches to 3 threads each and the early syntheses to 2.
 | `flow/` | ORFS settings, floorplan generation, power grid, scan and CI checks |
 | `signoff/` | Sign-off configuration per level, locked limits, pending items |
 | `designs/` | Design descriptions read by `signoff` |
-| `doc/` | Specification, interface, design review; the layout pictures in `doc/images` are written by flow/layout_picture.py |
+| `doc/` | Specification, interface, design review; the layout pictures in `doc/images` are written by flow/layout_picture.py from run clean_15, apart from fcu_top_cand_1_final.png, the top of a clock balance candidate |
 | `runs/` | Run table and run records, and the routed clock ECO of the clock balance work (clock_eco.tcl), which no build reads |
 
 ## Open items
