@@ -248,8 +248,9 @@ Slot i of a beat maps to slot i (or 4+i) with valid = changed. A slot with
 valid = 0 is all zero, tile bits included, and a cell is only sent with at
 least one valid slot. The first beat is taken from the first waiting tile at
 or after the round-robin pointer, the second from the next waiting tile after
-that, never the first tile again, and the pointer then moves to the tile
-after the last one served.
+that, never the first tile again. When the cell is taken, the pointer moves
+to the tile after the last one served. A core reset sets the pointer to
+tile 0.
 
 With ``bcast_ready`` high and no other tile waiting, a depth beat taken at
 the top port at edge n raises ``bcast_valid`` with its cell at edge n + 12
@@ -257,8 +258,9 @@ at LANES = 4, one edge after the top takes the level beat (n + 11 in the
 other slot phase under Level beats).
 
 The levels of one queue of one tile leave in the order in which that tile
-reported them. The order between tiles is free. No level beat is lost or
-duplicated, whatever ``bcast_ready`` does.
+reported them. Between tiles, the order depends on when each tile's beats
+reach the top and then follows the round-robin rule above. No level beat is
+lost or duplicated, whatever ``bcast_ready`` does.
 
 Received cells and weights
 --------------------------

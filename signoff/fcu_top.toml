@@ -115,6 +115,15 @@ names = ["bcast_cell[0]", "bcast_cell[1]", "bcast_cell[16]", "bcast_cell[17]",
          "bcast_cell[96]", "bcast_cell[97]", "bcast_cell[112]", "bcast_cell[113]"]
 reason = "the two reserved bits of each 16-bit broadcast slot are sent as zero, as the interface specifies"
 
+# PACKING ORDER
+# The top bench checks each tile's levels in order but not how tiles share a
+# cell, so this bench fills the tiles behind a held bcast_ready and checks the
+# round-robin pairs exactly.
+[[extra_bench]]
+top = "fcu_top_order_tb"
+files = ["tb/fcu_top_tb_pkg.sv", "tests/order/fcu_top_order_tb.sv"]
+plusargs = ["+test=order", "+test=order_reset"]
+
 # CLOCK POWER
 # Recorded at every level. tests/targets bounds the sum over every copy.
 [[goal]]
