@@ -248,9 +248,9 @@ Slot i of a beat maps to slot i (or 4+i) with valid = changed. A slot with
 valid = 0 is all zero, tile bits included, and a cell is only sent with at
 least one valid slot. The first beat is taken from the first waiting tile at
 or after the round-robin pointer, the second from the next waiting tile after
-that, never the first tile again. When the cell is taken, the pointer moves
-to the tile after the last one served. A core reset sets the pointer to
-tile 0.
+that, never the first tile again. As each cell is packed, the pointer moves
+to the tile after the last one served. Packed cells wait in a two-entry
+station and leave in packing order. A core reset sets the pointer to tile 0.
 
 With ``bcast_ready`` high and no other tile waiting, a depth beat taken at
 the top port at edge n raises ``bcast_valid`` with its cell at edge n + 12

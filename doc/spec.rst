@@ -688,6 +688,10 @@ Verification
   received cell every 8 cycles and one lookup every cycle, with
   ``bcast_ready`` toggling, and prints the refresh period and the lookup and
   update intervals. An uncontended run prints the level write latency.
+- A second bench of the top (tests/order) fills the tiles behind a held
+  ``bcast_ready`` and checks which tiles share each broadcast cell, from
+  every pointer value, with two or three waiting tiles and after a core
+  reset.
 - fcu_tile and fcu_link_select each have a bench of their own for coverage
   and mutants.
 - The project's own scripts are the scan flush through every chain, the

@@ -156,6 +156,8 @@ clean_15           323a455 fcu_tile         signoff run +15.4 func   0          
 clean_15           323a455 fcu_link_select  signoff run +104.6 func  0            +5.1       0 (GRT)  0     1,726
 clean_15           323a455 fcu_top          signoff run +40.1 func   0            +14.5      0 (GRT)  0     905
 clean_15 flat      323a455 every level      flat timing +16.5 func   0            +5.1       n/a      n/a   n/a
+order_before       44293e4 fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
+order_after        da5e378 fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:
@@ -179,6 +181,7 @@ Records:
 - Clock power of release 1.1 by part, from clean_8, a first candidate at every level, exp_1, the release 1.2 candidate clean_9 with its clock branch and budget miss, and release 1.2, clean_10 (clock_power.rst, release.rst)
 - Clock balance of release 1.2: what sets the latest and earliest branch and tile arrivals in clean_10, the trials tile_trunk_1 to tile_trunk_8 of a drawn trunk and new delay chains, the candidates cand_1 and cand_2, the routed ECO's swaps on clock cells, and the routed clock ECO (trials clock_eco_t1 to clock_eco_t3b) (clock_balance.rst)
 - Ring core access: a request that meets the end of a cut REFILL, the bench before and after the mend, the layout runs clean_11 to clean_15 of the mended RTL, the level stations' load enables (exp_st), the top's input slew (exp_slew), and the signed-off runs clean_14 and clean_15 (ring_refill_cut.rst)
+- Packing order of broadcast cells: a pointer reset fault that the top bench missed, the packing order bench, and the bench runs before and after it (packer_order.rst)
 
 Areas of the partitions include their four RAMs, except in the route_trial
 and layout rows and every signoff run row from ls_r2 on, which give the

@@ -70,7 +70,7 @@ Python 3, and rumur from Debian for the protocol models. Build results go to
 | `make own-checks` | Flat timing in func, shift and capture with insertion, skew, the latency table and budgets in context (tests/flat), the physical targets, the summed drop and the summed clock power (tests/targets), the scan flush on the final netlists and the four-state reset check, on the results of `make signoff` |
 | `make goals` | The clock balance goals of a later release (hierarchy skew, tile branch spread, insertion, TT and FF against release 1.2, delay stages, clock power) into `build/goals`, after `make own-checks`. They are not requirements and not part of `make own-checks`. A goal listed in `signoff/pending` under its key reads OPEN |
 | `make place` | Synthesis, floorplan, power grid, scan and placement of every level. The top is placed on the partitions' final layouts, so placing it builds them first |
-| `make bench` | Benches, coverage and mutants of every level through `signoff` |
+| `make bench` | Benches, coverage and mutants of every level through `signoff`, with the top's packing order bench counted for coverage and mutants |
 | `make model` | The two Murphi models (outside CI, under a minute each) |
 | `make xcheck` | Four-state reset check in Icarus |
 | `make lanes` | Refresh period of a tile at LANES = 2 and 4 |
@@ -91,7 +91,7 @@ pins the benches to 3 threads each and the early syntheses to 2.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | Top and partition testbenches |
 | `model/` | Python reference model, case generators, Murphi models, RAM behaviour models |
-| `tests/` | Generated bench cases, the CI runner, the reset and scan checks, flat timing with the clock branch report, the clock power breakdown, and the physical targets |
+| `tests/` | Generated bench cases, the top's packing order bench (tests/order), the CI runner, the reset and scan checks, flat timing with the clock branch report, the clock power breakdown, and the physical targets |
 | `constraints/` | SDC per level: modes func and shift for sign-off, capture for the flat timing script, and the flow's own mode |
 | `flow/` | ORFS settings, floorplan generation, power grid, scan and CI checks |
 | `signoff/` | Sign-off configuration per level, locked limits, pending items |
@@ -169,6 +169,11 @@ The design's known weaknesses:
   slot can match, and an assertion (``double_match``) checks that. A lane
   mutant that holds a merge whenever both slots are pending survives, since
   it changes only cases whose outcome the interface leaves free.
+- The packing order bench knows which tiles wait only after it has filled
+  them behind a held `bcast_ready`, so it checks the tile pairs of the first
+  cells of each release (runs/packer_order.rst). Later cells, and cells
+  under traffic that keeps `bcast_ready` high, are checked for content and
+  each tile's order alone.
 - A core reset during a held merge is reached by no bench run.
 - At this clock ratio the core captures a request's fields within 4 `clk`
   cycles, before a ring reset can clear them, so the bench cannot reach the
