@@ -92,3 +92,14 @@ default seed, so only the run on the faulty copy above shows that it is
 caught. The one survivor is the ring core access's pending term in u_tile0,
 listed in the README's known weaknesses. Sign-off runs an extra bench for
 coverage and mutants only, so the new bench does not run on the netlists.
+
+Clean run
+---------
+
+Run clean_16 (``make -j3 signoff NUM_CORES=6`` from an empty build of
+da5e378) gave SIGNOFF PASS at fcu_tile, fcu_link_select and fcu_top, and
+every project check passed. Its figures equal those of clean_14 and clean_15
+(fcu_top setup +40.1 ps and hold +14.5 ps, cell area 904.7 um2, wire length
+116,194 um; insertion 484.5 ps and skew 70.2 ps at SS; hold buffers 3.25%;
+SLVT 5.96%; VDD drop 2.456%, an estimate). The flat timing figures of
+clean_16 were not read one by one, beyond the script's pass.

@@ -158,6 +158,9 @@ clean_15           323a455 fcu_top          signoff run +40.1 func   0          
 clean_15 flat      323a455 every level      flat timing +16.5 func   0            +5.1       n/a      n/a   n/a
 order_before       44293e4 fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
 order_after        da5e378 fcu_top          bench       n/a          n/a          n/a        n/a      n/a   n/a
+clean_16           da5e378 fcu_tile         signoff run +15.4 func   0            +9.5       0 (GRT)  0     3,764
+clean_16           da5e378 fcu_link_select  signoff run +104.6 func  0            +5.1       0 (GRT)  0     1,726
+clean_16           da5e378 fcu_top          signoff run +40.1 func   0            +14.5      0 (GRT)  0     905
 ================== ======= ================ =========== ============ ============ ========== ======== ===== ===========
 
 Records:

@@ -11,10 +11,11 @@ A configuration ring on its own 200 MHz clock runs through all six instances.
 
 <img src="doc/images/fcu_top_final.png" width="480" alt="fcu_top after routing: four tiles along the north edge with their level stations in the channel below, the link-selection partition at south centre, the keep-out in the south-west">
 
-**Status: main is signed off at commit ef2d69a.** Run clean_15 built every
-level from an empty `build/` and gave SIGNOFF PASS at fcu_tile,
-fcu_link_select and fcu_top, and every project check passed
-(runs/ring_refill_cut.rst). Releases 1.2 (commit 050deb6) and 1.1 (commit
+**Status: main is signed off at commit da5e378.** Run clean_16 built every
+level from an empty `build/` of da5e378 and gave SIGNOFF PASS at fcu_tile,
+fcu_link_select and fcu_top, and every project check passed, with the same
+figures as runs clean_14 and clean_15 of ef2d69a (runs/packer_order.rst,
+runs/ring_refill_cut.rst). Releases 1.2 (commit 050deb6) and 1.1 (commit
 cbb641d) carry the ring core access fault that commit 5d8323f mends.
 
 ## Targets
